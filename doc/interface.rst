@@ -297,7 +297,7 @@ Tolerance. A group aligns when its members' multiframe starts lie at most
 data cycles past 14 the youngest age is at the first round boundary that
 allows the alignment. That is 91 data cycles at the worst phase and 100 at the
 best with D = 128, or 116.5 ns to 128 ns at 0.78125 data cycles per ns. The
-specification's 140 ns needs D of at least 145 at the worst phase, which the
+specification's 140 ns needs D of at least 147 at the worst phase, which the
 128-word macro does not hold.
 
 Running. At each egress round boundary every aligned member's read pointer

@@ -1,0 +1,134 @@
+Design review
+=============
+
+The plan of the FlexE slice was checked twice against the statement of work
+by working concrete cases through it. DR-1 to DR-11 are the findings on the
+architecture, R2-1 to R2-4 those on the plan with its floorplan and budgets.
+Each row gives the failing case, the fix now in the design and what covers
+it. A testbench run is named by its ``+test`` name. A run of the flow that
+does not exist yet is marked pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 38 9 28 18
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - DR-1
+     - With R = 1 and a strobe every cycle, a lane writes 10 addresses in 11
+       cycles while reads advance 11. The fill falls by one every 11 cycles
+       and egress drops to 10.9 blocks a cycle.
+     - high
+     - An egress overhead cycle after every R rounds holds the read pointers
+       and is sent with ``tx_valid`` high and ``tx_overhead``. Figures count
+       every block.
+     - sustained, at small R over many overhead periods
+   * - DR-2
+     - A swap keyed on one reference instance never happens while it is
+       unlocked. Keyed on a bank address it fires 4R times a multiframe, and
+       one swap instant hits every group not aligned with the reference.
+     - high
+     - Written standby entries are marked, a swap names a group and takes
+       effect at its next multiframe start by wide counts. Standby writes
+       are refused while a swap is pending.
+     - swap
+   * - DR-3
+     - ``core_rst_n`` pulses low for 4 cycles during an APB write. The core
+       still performs the write while the APB side answers
+       ``apb_pslverr``, and a toggle handshake replays the last access.
+     - medium
+     - Four-phase handshake with the outcome returned on the acknowledge. A
+       request already high when the core leaves reset is refused.
+     - core_reset, apb_reset, apb
+   * - DR-4
+     - Sign-off reads ``cells`` = 100,000 as the planned size and allows
+       150,000 synthesized cells.
+     - medium
+     - No change to the limit, which is a ceiling at twice the estimate. The
+       target stays 50,000.
+     - first synthesis record
+   * - DR-5
+     - ``rx_valid[0]`` is high and ``rx_valid[1]`` low for one cycle. The
+       odd bank ends one position late for every later slot, and nothing is
+       flagged.
+     - medium
+     - The write address moves only when both lanes are valid. A single valid
+       is a counted lane error that drops frame lock.
+     - lane_error
+   * - DR-6
+     - At 128 words a lane the group tolerates 91 to 100 addresses of skew
+       (116.5 to 128 ns with the guard), not the 140 ns required.
+     - medium
+     - None within the 128-word macro, which would need 147 words. The
+       shortfall stays a listed miss.
+     - deskew, at the worst phase, at the tolerance and one beyond
+   * - DR-7
+     - The block leaves 7 cycles after the strobe at the pins, not 6. Two
+       reserve stages would make 9, over the limit of 8.
+     - medium
+     - Latency is stated at the pins as 7, with one reserve stage.
+     - sustained, which checks it on every strobe
+   * - DR-8
+     - A read and a write meet on one address. The SRAM returns the old word
+       but a flag read a cycle later is the new block's, so a data block can
+       leave as a control block.
+     - low
+     - The flag is registered from the same address at the SRAM read edge.
+     - deskew, at the tolerance edge
+   * - DR-9
+     - 100 mW over 150 x 195 um is 3.4 W/mm2, about 8 over the bank array,
+       from six bumps a rail. Scaled from a grid of this pitch that is 2.8%
+       or more against 2.4%, mostly in M8 and M9.
+     - high
+     - A drop budget per layer, M8 and M9 sized over the bank array in the
+       first grid, M5 to M7 straps reserved before the crossbar, sparse M6
+       over the macros.
+     - IR maps of the first full pass, before and after the grid work
+       (pending)
+   * - DR-10
+     - Clock power is common to the virus and sustained runs, so the ratio
+       is about 1.29 to 1.32 and falls as clock and hold buffers are added.
+     - medium
+     - Tables, flags and counters are clock gated, and the virus adds any
+       further activity the design allows.
+     - power ratio of virus and sustained from the first placed netlist,
+       then at every full pass (pending)
+   * - DR-11
+     - A 60 ps bank clock lead built at SS is about 32 ps at FF, while the
+       macro needs 50 ps of hold plus 8 ps. Hundreds of the 960 macro inputs
+       fail hold at FF.
+     - medium
+     - The lead is at least 60 ps at FF (about 110 ps at SS). The MBIST mux
+       stays ahead of the input registers.
+     - FF hold at the macro pins after the clock tree, with the count of hold
+       buffers, first full pass (pending)
+   * - R2-1
+     - The alignment window had no margin for overhead pauses and gap
+       jitter. A group aligned at the window edge could read words not yet
+       written or lose words not yet read.
+     - high
+     - A guard of 4 addresses at both ends of the window at alignment, and a
+       stated rule on gaps in the interface specification.
+     - guard
+   * - R2-2
+     - An instance that fails kept sending old client data as valid blocks,
+       and a table loaded before its source aligned read undefined memory.
+     - high
+     - A valid entry whose source is not aligned sends the error block.
+     - lane_error, where an instance fails mid-traffic
+   * - R2-3
+     - The per-layer IR budget of 1.2, 0.6 and 0.6% summed to 2.4% at virus
+       power, while clock buffers and gates must stay within 1.6%.
+     - high
+     - The whole supply path is sized to 1.6%, split 0.8, 0.4 and 0.4%.
+     - IR map of the first full pass and the project's clock-cell drop script
+       (pending)
+   * - R2-4
+     - In scan capture the APB and core trees both carry ``scan_clk``, and
+       paths between them race for hold. No mode times them.
+     - medium
+     - A capture-mode timing check in the flow.
+     - capture-mode timing run (pending until the flow reports it)

@@ -1,0 +1,621 @@
+FlexE slice plan
+================
+
+The slice ``flexe_slice`` receives six 100G FlexE instances on twelve ingress
+lanes, lines up the instances of each FlexE group in twelve deskew banks, and
+switches calendar slots onto twelve egress lanes through a 12 x 12 crossbar.
+It moves 12 blocks per cycle in each direction at 1.125 GHz (889 ps) and is
+built flat in ASAP7 with twelve SRAM macros. The chip carries eight of these
+slices. What is seen at the ports and in the registers is fixed by the
+interface specification (FlexE slice interface). This plan says how the block
+is built and derives its main sizes and margins.
+
+Data flow
+---------
+
+Lanes 2i and 2i+1 carry instance i (i = 0 to 5) and move in step. In a data
+cycle the even lane carries calendar slot 2m and the odd lane slot 2m+1 (m = 0
+to 9), so a calendar round is ten cycles. After every R rounds the instance
+sends one overhead cycle, with the overhead block on the even lane and a pad
+block on the odd lane. Overhead and pad blocks are never written.
+
+Each instance's overhead monitor locks to the overhead frame and multiframe,
+checks the CRC-16 and keeps the group number, instance number, calendar in use
+and switch request of the last good frame. It also owns the instance's write
+pointer, a 16-bit count of data cycles. In every data cycle the two payloads go
+to banks 2i and 2i+1 at address ``write_pointer mod D``, and each header is
+kept as one flag bit in flops beside its bank. D is ``DESKEW_DEPTH``/2 = 128
+words a lane.
+
+The group aligner groups the locked instances by group number and gives each
+member a read pointer, so that all members of a group read the same calendar
+round of the same multiframe position. At every egress round boundary an
+aligned read pointer advances by 10.
+
+Egress runs on ``tx_strobe``. Each strobe is one calendar position (0 to 9)
+of an egress round, and after every R rounds one strobe is an egress overhead
+cycle in which the read pointers hold. At position p, egress lane j looks up
+entry 10j + p of the active connection table, which names a source instance i
+and slot s. The read sequencer turns that into bank 2i + (s mod 2) at address
+``read_pointer(i) + floor(s/2)``, checks that no bank is read twice, and the
+slot crossbar sends the word to the lane. For example, if entry 23 (lane 2,
+position 3) names instance 4 and slot 7, lane 2 reads bank 9 at
+``read_pointer(4) + 3``.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - unit
+     - count
+     - job
+   * - ``ingress_lane``
+     - 12
+     - input register at the west pins, write data register with the header
+       flag
+   * - ``overhead_monitor``
+     - 6
+     - frame and multiframe lock, CRC-16, overhead fields, write enable,
+       address and pointer, multiframe start and age
+   * - ``deskew_bank``
+     - 12
+     - ``bank_memory`` around one ``fakeregfile_128x64``, 128 flag flops,
+       write and read registers, MBIST mux
+   * - ``group_aligner``
+     - 1
+     - grouping, alignment, read pointers, fill, underflow, overflow and skew
+       overflow
+   * - ``connection_table``
+     - 1
+     - copies A and B of 120 entries (valid, instance, slot), marks, swap at
+       the named group's multiframe start
+   * - ``read_sequencer``
+     - 1
+     - strobe register, egress position, table lookup, bank and address per
+       lane, conflict resolution
+   * - ``slot_crossbar``
+     - 1
+     - 12:1 mux of 65 bits per lane, fixed blocks, egress output registers
+   * - ``apb_bridge``, ``register_file``
+     - 1
+     - APB completer, handshake into ``core_clk``, registers, counters and
+       status pins
+   * - ``memory_bist``
+     - 1
+     - March C- over the twelve banks in parallel
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - clock
+     - period
+     - used by
+   * - ``core_clk``
+     - 889 ps
+     - every unit but the APB front end
+   * - ``apb_clk``
+     - 5 ns
+     - APB front end of ``apb_bridge``
+   * - ``scan_clk``
+     - 10 ns
+     - every flop in shift mode
+
+The three clocks are asynchronous to each other. A ``clock_mux`` wrapper at
+the root of the core tree and another at the root of the APB tree select
+``scan_clk`` when ``test_mode`` is high. In shift mode every flop is then on
+one clock, and the chains need no lockup latches. The functional trees are
+not timed against each other.
+
+The bank macros' clock pins are fed ahead of the registers that drive them
+(see SRAM read and hold below). Tables, flags
+and counters are clock gated through the ``clock_gate`` wrapper around ICGx1,
+whose test enable is ``test_mode``.
+
+``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins.
+Each enters through a two-flop ``reset_synchronizer`` and is used
+synchronously from there, because no ASAP7 scan flop has an asynchronous
+reset. In test mode the synchronizer output is forced inactive, so the scan
+chains alone set every flop. ``core_clk`` must run while ``core_rst_n`` is
+low, since the reset only acts on clock edges. A reset of one domain leaves
+the other running.
+
+An APB access reaches the core through a four-phase request and acknowledge.
+The core returns the outcome (done or refused) with the acknowledge, so
+``apb_pslverr`` always matches what happened, even for a core reset that the
+APB side is too slow to see. A request that is already high when the core
+leaves reset is refused, because it may have been raised before the reset. The
+handshake's synchronizer flops have no reset. The interface specification
+(sections Core reset and APB reset) gives the exact rules.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - func
+     - 0
+     - 0
+     - ``core_clk``, ``apb_clk``
+   * - shift
+     - 1
+     - 1
+     - ``scan_clk`` only
+
+In scan capture (``test_mode`` 1, ``scan_en`` 0) both trees carry
+``scan_clk``, so the paths between the APB and core trees become synchronous
+and can race for hold. Neither sign-off mode times them, so the flow adds a
+capture-mode timing check (design review R2-4).
+
+Pipelines
+---------
+
+Ingress, for a block at the west pins in cycle c:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+   * - c+1
+     - input register in ``ingress_lane`` (valid is 0 in reset)
+   * - c+2
+     - write data (header flag and payload, 65 bits) in ``ingress_lane``,
+       and in the monitor the write enable, write address, write pointer,
+       multiframe start, pointer and age
+   * - c+3
+     - bank write register beside the macro, with the MBIST mux in front of
+       it
+   * - c+4
+     - the macro writes the payload and the flag flop of that address takes
+       the header flag
+
+Write latency is free, so a long write path can take another register.
+
+Egress, for a strobe at the east pin in cycle t:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - stage
+     - register and the logic in front of it
+   * - t+1
+     - 0
+     - strobe input register in ``read_sequencer``
+   * - t+2
+     - 1
+     - table lookup register per lane. In cycle t+1 the sequencer drives the
+       position and round start, the table returns the entries (a swap at
+       this boundary already counts) and the aligner decides which groups
+       align. At this edge the aligner moves the read pointers and the table
+       swaps.
+   * - t+3
+     - 2
+     - bank read enable and address in ``deskew_bank``, lane bank and kind
+       (data, idle, error) and the conflict flag in ``read_sequencer``. The
+       lowest-numbered lane wins a contested bank.
+   * - t+4
+     - 3
+     - the macro reads (218 ps after its clock in the typical model), and
+       the flag of the same address is registered at the same edge
+   * - t+5
+     - 4
+     - bank read register beside each macro (65 bits)
+   * - t+6
+     - 5
+     - crossbar register per lane: the 12:1 mux, or the idle, error or
+       overhead placeholder block
+   * - t+7
+     - 6
+     - egress output registers at the east pins, with ``status_conflict``
+
+A read and a write of one address at one edge return the old word. Because
+the flag is registered at the read edge from the same address, it is the old
+flag too, so payload and header always come from one write.
+
+Memories
+--------
+
+Each bank is ASAP7's ``fakeregfile_128x64``, one write port and one read port
+of 64 bits and 128 words. Its LEF view makes it 8.36 x 33.6 um with every
+signal pin on the west edge on M4, supply stripes on M4, and obstructions on
+M1 to M4. Its Liberty view is typical only (0.7 V, 25 C). Sign-off therefore
+derates the macro's delays by 10% at every corner, and every figure below that
+rests on it is an estimate. The same view asks 50 ps of setup and 50 ps of
+hold on every input and gives read data 218 ps after ``rclk``. Its power is
+not modelled, so each macro is counted at the statement of work's estimate of
+3.5 mW, reading and writing every cycle.
+
+The kit's simulation model of this macro has the wrong ports, so the project
+writes its own behind ``bank_memory``. It returns the old word for a read and
+a write of one address in one cycle. The write mask is tied to all ones, which
+leaves 80 timed inputs a macro (64 data, two 7-bit addresses, two enables),
+960 over the block. The MBIST mux sits in front of the bank's input registers,
+never between them and the macro.
+
+Floorplan
+---------
+
+The outline is a rectangle 1.3 times as tall as wide, fixed at RTL freeze for
+48% utilization because the crossbar is wire-bound. The planning figure is
+about 150 x 195 um. It comes from about 14,000 scan flops at 0.36 um2
+(SDFHx1_ASAP7_75t_L), 36,000 other cells at an assumed 0.15 um2 and twelve
+macros at 8.36 x 33.6 um:
+
+.. code-block:: text
+
+   cells   14,000 x 0.36 + 36,000 x 0.15   = 5,040 + 5,400 = 10,440 um2
+   macros  12 x 8.36 x 33.6                 =  3,371 um2
+   core    (10,440 + 3,371) / 0.48          = 28,770 um2
+   width   sqrt(28,770 / 1.3) = 149 um, height 1.3 x 149 = 193 um
+
+The first synthesis gives the real cell area, and the outline is corrected
+then.
+
+.. list-table:: Regions
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - west band, about 30 um
+     - ingress registers and overhead monitors, lane 0 at the top to lane 11
+       at the bottom, in the order of the pins
+   * - bank array, 49 x 134 um
+     - 4 rows of 3 macros, orientation R0 so the pins face west, each with an
+       8 um channel on its west side for its write, read and flag registers.
+       Banks follow lane order from the top row down, so each bank stays near
+       its lane's pins and monitor.
+   * - east half
+     - crossbar, each egress lane's 12:1 mux in the band of its pins, read
+       sequencer beside it
+   * - east edge, about 5 um
+     - strobe register and egress output registers
+   * - south band
+     - APB bridge, register file and counters, connection tables, MBIST
+
+The bank array is 3 x (8 + 8.36) = 49.1 um wide and 4 x 33.6 = 134.4 um tall.
+Its macros are placed by a script that finds them by master name and puts them
+on the manufacturing grid, stacked flush in each column so that no thin row is
+left between them. Soft blockages keep standard cells out of the mouths of the
+channels until detailed placement.
+
+M1 to M4 are blocked over the macros, so M6 is the only horizontal signal
+layer across the bank array. A macro row is 33.6 um, 525 M6
+tracks at the 64 nm pitch, and carries about 220 wires east (three banks of 65
+read bits and their controls). That is why M6 power straps over the macros
+must stay sparse.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - count
+   * - west
+     - ``rx_valid[11:0]``, ``rx_block[791:0]``, in lane order
+     - 804
+   * - east
+     - ``tx_strobe``, ``tx_valid[11:0]``, ``tx_overhead``,
+       ``tx_block[791:0]``, in lane order
+     - 806
+   * - south
+     - APB (83), status (14), test (35), ``core_clk`` and ``core_rst_n`` at
+       the centre
+     - 134
+
+Spread over the horizontal layers M4 and M6, the 804 or 806 pins of a 195 um
+edge leave about 0.48 um a pin on each layer, ten M4 tracks.
+
+Power grid
+----------
+
+The supplies are VDD and VSS, 0.7 V at the typical corner. M1 and M2 carry the
+followpins, M5 to M7 carry straps over the whole core, and M8 and M9 carry the
+bump grid. Bumps lie on a 50 um grid from (25, 25) um, alternating VDD and VSS
+in both directions with VDD at (25, 25). Over 150 x 195 um that is 3 x 4 = 12
+bumps, six a rail. Each bump feeds the M9 straps of its rail under its 20 um
+pad, and these points are the sources of the sign-off IR analysis. The macros'
+M4 stripes are joined from M5 straps that cross them.
+
+The drop budget per layer is derived below. M8 and M9 take most of it, because
+most of the drop is the spread from six bumps a rail through thin M9 (about
+0.4 ohm per square). The strap density on M5 to M7 is set in the first grid
+and its tracks are reserved before the crossbar takes those layers. After the
+first IR map, straps and vias are added where the map is hot and clock buffers
+are spread where they cluster, without losing timing. Both maps are kept.
+
+Test
+----
+
+The block has full scan. Flops are swapped to SDFH by an odb script after the
+floorplan and stitched into 16 chains by placement, balanced within one flop,
+on ``scan_clk``. SDFH has only an inverting output (QN), so a chain inverts at
+some positions, and the shift simulation reports each chain's length and
+inversions. At the planning count of 14,000 flops a chain holds about 875
+flops, 8.75 us of shift at 100 MHz. The scan ports stand in the RTL and
+``scan_out`` is tied low until the chains are stitched. The banks are not on
+the chains and are covered by the memory BIST, a March C- with solid
+backgrounds of zeros and ones over all 128 addresses in under 2,000 cycles.
+
+Sizes and margins
+-----------------
+
+Port budgets
+~~~~~~~~~~~~
+
+Every port is driven by BUFx4_ASAP7_75t_L and every output carries 5 fF.
+Budgets count from the mean clock arrival at the registers. Every path that
+ends at a pin is a register and a port buffer with no logic. Cell figures are
+from the kit's LVT Liberty at SS, 0.63 V, 100 C, with 40 ps of clock slew and
+2 fF between a register and its buffer. The data path is derated by 5%. The
+derate on the clock paths cancels against the mean arrival except on the
+branch that the port register does not share, and that and the register's
+offset from the mean come out of the last row.
+
+.. list-table:: Setup at the slow corner (ps)
+   :header-rows: 1
+
+   * -
+     - ingress
+     - strobe
+     - egress lanes
+     - status
+   * - period less 27 ps uncertainty
+     - 862
+     - 862
+     - 862
+     - 862
+   * - outside delay
+     - 356
+     - 580
+     - 580
+     - 400
+   * - setup of SDFHx1_ASAP7_75t_L
+     - 24
+     - 24
+     -
+     -
+   * - left on the chip side
+     - 482
+     - 258
+     - 282
+     - 462
+   * - BUFx4 driver at 2 fF, then BUFx4 input buffer at 2 fF
+     - 29 + 32
+     - 29 + 32
+     -
+     -
+   * - SDFHx1 clock to QN, then BUFx4 port buffer at 5.5 fF
+     -
+     -
+     - 72 + 37
+     - 72 + 37
+   * - cells times 1.05
+     - 64
+     - 64
+     - 114
+     - 114
+   * - left for wire and buffering
+     - 418
+     - 194
+     - 168
+     - 348
+
+The egress lanes and the strobe keep the least, about 170 and 190 ps. A wire
+does not use it up quickly. A 50 um signal wire (32 ohm/um and 0.17 fF/um in
+the platform's estimate) adds 8.7 fF, which costs the driving buffer about 10 ps
+and the wire itself 0.5 x 1.6 kohm x 8.7 fF = 7 ps. We still put these
+registers within a few microns of their pins, for three reasons. The margin is
+all that covers the port register's clock offset from the mean and the derate
+on its branch, at the east edge where the clock tree is densest. The
+crossbar register before each egress register has a whole cycle, so the
+distance to the edge is spent there. And 806 east pins at 0.24 um pitch would
+otherwise pull 806 nets into the crossbar's tracks. The strobe register at
+its pin likewise makes the strobe's large fanout an internal path with a full
+cycle.
+
+Hold at the inputs has less room than setup. With the minimum input delay of
+0, a BUFx4 driver and input buffer at the fast corner take 15 + 18 = 33 ps,
+31 ps after the early derate, against about 7 ps of SDFHx1 hold and 8 ps of
+uncertainty. That leaves 16 ps for an input register clocked after the mean.
+
+SRAM read and hold
+~~~~~~~~~~~~~~~~~~
+
+The macro clock pins are clocked ahead of the registers that drive them. The
+lead is at least 60 ps at the fast corner. It is made of buffer delay, and
+BUFx4 is 15.3 ps at FF against 28.8 ps at SS (ratio 0.53), so the lead is
+60 / 0.53 = 113 ps, about 110 ps, at the slow corner. A register that drives
+a macro input sees about 6 fF (5 fF of pin in the macro's view and a short
+wire), so SDFHx1 clock to QN is 96 ps at SS and 48 ps at FF. Figures that use
+the macro's typical-only view are estimates.
+
+.. list-table:: Macro paths (ps, estimates)
+   :header-rows: 1
+
+   * - path
+     - arithmetic
+     - margin
+   * - read data to bank read register, SS
+     - 889 + 110 lead - 27 - 24 setup - 218 x 1.10
+     - 708 for the wire in the channel
+   * - macro inputs, setup at SS
+     - 889 - 110 lead - 27 - 50 setup - 96 x 1.05
+     - 601 for the wire to the macro
+   * - macro inputs, hold at FF, 60 ps lead
+     - 48 x 0.95 clock to QN - (50 hold + 8 - 60)
+     - 48
+   * - the same with a 32 ps lead
+     - 46 - (50 + 8 - 32)
+     - 20
+   * - the same with no lead
+     - 46 - (50 + 8)
+     - -12
+
+Without the lead, every one of the 960 macro inputs would need hold buffers.
+A lead of 60 ps set at the slow corner shrinks to 60 x 0.53 = 32 ps at the
+fast one and leaves 20 ps, which the skew between a macro's clock pin and its
+input registers and the derates on their separate branches can take away.
+That is the case of design review DR-11. So the lead is specified at the fast
+corner. The read path gains the same time.
+
+Skew tolerance
+~~~~~~~~~~~~~~
+
+A group aligns at an egress round boundary when its youngest member's
+multiframe start is at least 10 + G data cycles old and its oldest is at most
+D - 10 - G old. The first bound lets every member have written a whole round.
+The second keeps the oldest member's round from being overwritten before it is
+read. The guard G = 4 covers one overhead pause, the pattern of gaps the
+interface specification allows (section Deskew and alignment) and one cycle of
+the write pipeline. Round boundaries come every ten data cycles, so the
+youngest age at the first boundary that allows alignment is 14 + phase, with
+phase 0 to 9.
+
+.. code-block:: text
+
+   D          = DESKEW_DEPTH / 2 = 256 / 2 = 128 addresses a lane
+   tolerance  = (D - 10 - G) - (10 + G) - phase = D - 20 - 2G - phase
+              = 128 - 20 - 8 - phase = 100 - phase
+              = 91 to 100 addresses
+   lane rate  = 103.125 Gb/s / 66 / 2 lanes = 0.78125 addresses per ns
+   tolerance  = 91 / 0.78125 to 100 / 0.78125 = 116.5 to 128 ns
+   required   = 140 ns x 0.78125 = 109.4 addresses
+   D needed   = 109.4 + 20 + 8 + 9 = 146.4, so 147 at the worst phase
+
+The macro holds 128 words and the statement of work accepts 128 to 256
+entries an instance, so 140 ns cannot be met within it. The shortfall stays a listed miss
+(design review DR-6). The deskew test runs at the worst phase.
+
+Strobe to block
+~~~~~~~~~~~~~~~
+
+The strobe is at the pin in cycle t and sampled at edge t+1. The egress output
+register loads at edge t+7, so the block is at the pins in cycle t+7, seven
+cycles after the strobe (design review DR-7). The limit is eight, which leaves
+one register stage in reserve for the crossbar if placement needs it.
+
+Power
+~~~~~
+
+These are planning estimates at the typical corner, to be replaced by the
+figures of the first placed netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - arithmetic
+     - value
+   * - block, virus
+     - planning estimate
+     - about 100 mW
+   * - SRAMs, virus
+     - 12 x 3.5 mW
+     - 42 mW
+   * - standard cells, virus
+     - 100 - 42
+     - about 58 mW
+   * - density over the block
+     - 100 mW / (150 x 195 um)
+     - 3.4 W/mm2
+   * - density over the bank array
+     - (42 + 7.2) mW / (49.1 x 134.4 um), the 7.2 mW being the channels at
+       the block's average cell density
+     - 7.5 W/mm2, about 8 with the busy channels
+   * - flop clock pins alone
+     - 14,000 x 0.6 fJ (SDFHx1_ASAP7_75t_L, TT) x 1.125 GHz
+     - 9.5 mW
+
+The virus run must draw at least 1.3 times the standard-cell power of the
+sustained run. Clock power C is the same in both. The sustained payload
+toggles each bit with probability one half, the virus toggles every bit, so at
+most the data power D doubles and the ratio is (C + 2D) / (C + D). That ratio
+is 1.3 at C = 2.33 D and falls below it as soon as clock, hold or IR buffers
+add to C (design review DR-10). Tables, flags and counters are clock gated to
+keep C down, both powers are measured from the first placed netlist, and the
+virus may add any further activity the design allows, such as standby table
+writes at the APB's full rate.
+
+IR drop
+~~~~~~~
+
+The statement of work allows 3% of static drop at 1.25 times virus power on
+each rail, and 2% at every clock buffer and clock gate. Static drop scales
+with current, so at virus power these are 3 / 1.25 = 2.4% (the specification's
+``ir_drop_pct``) and 2 / 1.25 = 1.6%. Clock cells stand everywhere, the bank
+array included, so the whole supply path is sized to 1.6% wherever a clock
+cell may be placed. An earlier split of 1.2, 0.6 and 0.6% summed to 2.4% and
+broke the clock-cell limit (design review R2-3).
+
+.. list-table:: Drop budget at virus power
+   :header-rows: 1
+
+   * - part of the grid
+     - share
+     - at 0.7 V
+   * - bumps to M7, through M9 and M8
+     - 0.8%
+     - 5.6 mV
+   * - M7 to M5 straps and vias
+     - 0.4%
+     - 2.8 mV
+   * - M2 and M1 followpins and vias to the cells
+     - 0.4%
+     - 2.8 mV
+   * - total, within the 1.6% clock-cell limit
+     - 1.6%
+     - 11.2 mV
+
+At virus power the block draws 100 mW / 0.7 V = 143 mA, about 24 mA a bump on
+each rail. The 0.8% share then allows 5.6 mV / 24 mA = 0.23 ohm from a bump to
+the M7 straps it feeds. The sign-off tool's ASAP7 notes report 1.3% of drop
+for a bump grid of this pitch at 1.6 W/mm2 with the sources under the pad.
+Scaled to our 3.4 W/mm2 that is 2.8%, so the M8 and M9 straps must be far
+heavier than such a grid, and they are sized over the bank array in the first
+grid.
+
+Cell count
+~~~~~~~~~~
+
+.. list-table:: Planning sizes
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ingress lanes
+     - 3,500
+   * - overhead monitors
+     - 9,000
+   * - deskew banks (flags, pointers, BIST mux)
+     - 6,000
+   * - group aligner
+     - 2,000
+   * - connection tables
+     - 6,000
+   * - read sequencer
+     - 2,500
+   * - crossbar and egress registers
+     - 7,200
+   * - APB, registers, counters
+     - 6,000
+   * - MBIST
+     - 1,500
+   * - total
+     - 43,700, about 14,000 of them flops
+
+The statement of work's size is 50,000 cells, and ``DESKEW_DEPTH`` is set to
+come nearest it. The specification's ``cells`` is 100,000, a ceiling at twice
+the target because synthesis settings alone move the count by half, and
+sign-off allows 1.5 times it, 150,000 synthesized cells. We report the count
+against 50,000 (design review DR-4).
+
+.. note::
+
+   No synthesis has been run yet, so no count here is measured. The first
+   synthesis record in ``runs/`` gives the measured cell count and area, and
+   the outline above is corrected from it.
