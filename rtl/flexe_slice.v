@@ -135,9 +135,9 @@ module flexe_slice #(
   wire [INSTANCES-1:0]  lane_error;
   wire [INSTANCES-1:0]  lock_lost;
 
-  genvar instance;
+  genvar instance_index;
   generate
-    for (instance = 0; instance < INSTANCES; instance = instance + 1) begin : g_instance
+    for (instance_index = 0; instance_index < INSTANCES; instance_index = instance_index + 1) begin : g_instance
       overhead_monitor #(
         .DESKEW_DEPTH (DESKEW_DEPTH)
       ) u_overhead_monitor (
@@ -146,24 +146,24 @@ module flexe_slice #(
         .test_mode           (test_mode),
         .rounds_per_overhead (rounds_per_overhead),
         .write_inhibit       (bist_active),
-        .even_valid          (lane_valid[2*instance]),
-        .even_block          (lane_block[66*(2*instance) +: 66]),
-        .odd_valid           (lane_valid[2*instance+1]),
-        .write_enable        (write_enable[instance]),
-        .write_address       (write_address[7*instance +: 7]),
-        .write_pointer       (write_pointer[16*instance +: 16]),
-        .frame_lock          (frame_lock[instance]),
-        .multiframe_lock     (multiframe_lock[instance]),
-        .group_number        (group_number[20*instance +: 20]),
-        .instance_number     (instance_number[8*instance +: 8]),
-        .calendar_in_use     (calendar_in_use[instance]),
-        .switch_request      (switch_request[instance]),
-        .multiframe_start    (multiframe_start[instance]),
-        .multiframe_pointer  (multiframe_pointer[16*instance +: 16]),
-        .multiframe_age      (multiframe_age[8*instance +: 8]),
-        .crc_error           (crc_error[instance]),
-        .lane_error          (lane_error[instance]),
-        .lock_lost           (lock_lost[instance])
+        .even_valid          (lane_valid[2*instance_index]),
+        .even_block          (lane_block[66*(2*instance_index) +: 66]),
+        .odd_valid           (lane_valid[2*instance_index+1]),
+        .write_enable        (write_enable[instance_index]),
+        .write_address       (write_address[7*instance_index +: 7]),
+        .write_pointer       (write_pointer[16*instance_index +: 16]),
+        .frame_lock          (frame_lock[instance_index]),
+        .multiframe_lock     (multiframe_lock[instance_index]),
+        .group_number        (group_number[20*instance_index +: 20]),
+        .instance_number     (instance_number[8*instance_index +: 8]),
+        .calendar_in_use     (calendar_in_use[instance_index]),
+        .switch_request      (switch_request[instance_index]),
+        .multiframe_start    (multiframe_start[instance_index]),
+        .multiframe_pointer  (multiframe_pointer[16*instance_index +: 16]),
+        .multiframe_age      (multiframe_age[8*instance_index +: 8]),
+        .crc_error           (crc_error[instance_index]),
+        .lane_error          (lane_error[instance_index]),
+        .lock_lost           (lock_lost[instance_index])
       );
     end
   endgenerate
@@ -207,13 +207,17 @@ module flexe_slice #(
   endgenerate
 
   // egress units begin
-  wire [3:0]              lookup_position;
+  wire [9:0]              position_select;
   wire                    round_start;
   wire [LANES*9-1:0]      lookup_entry;
+  wire [LANES*9-1:0]      lookup_swapped;
+  wire                    swap_now;
   wire [INSTANCES-1:0]    aligned;
-  wire [INSTANCES-1:0]    aligned_next;
-  wire [INSTANCES-1:0]    swap_ready;
-  wire [INSTANCES*16-1:0] read_pointer;
+  wire [INSTANCES-1:0]    align_now;
+  wire [INSTANCES-1:0]    aligned_kept;
+  wire [INSTANCES-1:0]    fill_bad;
+  wire [INSTANCES-1:0]    multiframe_ready;
+  wire [INSTANCES*7-1:0]  read_base;
   wire [INSTANCES*8-1:0]  fill;
   wire                    skew_overflow;
   wire                    underflow;
@@ -229,17 +233,22 @@ module flexe_slice #(
   ) u_group_aligner (
     .clock              (core_clock),
     .reset_n            (core_reset_n),
+    .test_mode          (test_mode),
     .multiframe_lock    (multiframe_lock),
     .group_number       (group_number),
+    .write_enable       (write_enable),
     .write_pointer      (write_pointer),
+    .multiframe_start   (multiframe_start),
     .multiframe_pointer (multiframe_pointer),
     .multiframe_age     (multiframe_age),
     .bist_active        (bist_active),
     .round_start        (round_start),
     .aligned            (aligned),
-    .aligned_next       (aligned_next),
-    .swap_ready         (swap_ready),
-    .read_pointer       (read_pointer),
+    .align_now          (align_now),
+    .aligned_kept       (aligned_kept),
+    .fill_bad           (fill_bad),
+    .multiframe_ready   (multiframe_ready),
+    .read_base          (read_base),
     .fill               (fill),
     .skew_overflow      (skew_overflow),
     .underflow          (underflow),
@@ -250,12 +259,16 @@ module flexe_slice #(
     .clock              (core_clock),
     .reset_n            (core_reset_n),
     .test_mode          (test_mode),
-    .lookup_position    (lookup_position),
+    .position_select    (position_select),
     .round_start        (round_start),
     .lookup_entry       (lookup_entry),
+    .lookup_swapped     (lookup_swapped),
+    .swap_now           (swap_now),
     .group_number       (group_number),
-    .aligned_next       (aligned_next),
-    .swap_ready         (swap_ready),
+    .align_now          (align_now),
+    .aligned_kept       (aligned_kept),
+    .fill_bad           (fill_bad),
+    .multiframe_ready   (multiframe_ready),
     .table_request      (table_request),
     .table_write        (table_write),
     .table_index        (table_index),
@@ -274,13 +287,16 @@ module flexe_slice #(
   ) u_read_sequencer (
     .clock               (core_clock),
     .reset_n             (core_reset_n),
+    .test_mode           (test_mode),
     .tx_strobe           (tx_strobe),
     .rounds_per_overhead (rounds_per_overhead),
-    .lookup_position     (lookup_position),
+    .position_select     (position_select),
     .round_start         (round_start),
     .lookup_entry        (lookup_entry),
+    .lookup_swapped      (lookup_swapped),
+    .swap_now            (swap_now),
     .aligned             (aligned),
-    .read_pointer        (read_pointer),
+    .read_base           (read_base),
     .bank_read_enable    (bank_read_enable),
     .bank_read_address   (bank_read_address),
     .stage2_valid        (stage2_valid),
@@ -293,6 +309,7 @@ module flexe_slice #(
   slot_crossbar u_slot_crossbar (
     .clock            (core_clock),
     .reset_n          (core_reset_n),
+    .test_mode        (test_mode),
     .bank_read_data   (bank_read_data),
     .stage2_valid     (stage2_valid),
     .stage2_overhead  (stage2_overhead),
