@@ -177,7 +177,10 @@ The overhead frame
 
 Each instance carries ``R`` calendar rounds of data between overhead cycles,
 where R is ``control.rounds_per_overhead`` (1 to 1023; 0 acts as 1; 1023 in
-service). A calendar round is ten two-lane cycles, in which the even lane
+service). Each overhead period uses the value of R set at its own overhead
+cycle (while hunting, at the cycle of the marker that is taken), so a change of
+R applies from an instance's next overhead cycle on. After a core reset R is
+1023 again, so the control plane sets R before it expects lock. A calendar round is ten two-lane cycles, in which the even lane
 carries slots 0, 2, ..., 18 and the odd lane slots 1, 3, ..., 19. So an
 overhead period is one overhead cycle followed by 10R data cycles. In an
 overhead cycle the even lane carries an overhead block and the odd lane a pad
@@ -310,7 +313,7 @@ the advance an aligned member's fill is below 10 (underflow) or above D - 10
 one. The group realigns at its next multiframe start.
 
 An aligned instance that loses multiframe lock, changes group number, or whose
-group is realigned, is unaligned at once. An instance that is not aligned is
+group is realigned, is unaligned from the next cycle. An instance that is not aligned is
 read by no egress lane (see Egress). Members that stay aligned are not touched
 when a new member joins, unless the group realigns.
 
@@ -432,21 +435,28 @@ returned its value), and high when it had no effect. In detail:
 APB reset
 ---------
 
-``apb_rst_n`` low resets the APB front end only. While it is low and in the
-first ``apb_clk`` cycle after it rises, ``apb_pready`` and ``apb_pslverr``
-are low and ``apb_prdata`` is zero, so no transfer completes. An access in
-flight when it falls is abandoned; the core side completes or refuses it on
-its own, and the next access after the APB reset waits until the core side
-has seen the old request drop. Core traffic, tables and registers are not
-touched by an APB reset. An access that starts in the second ``apb_clk`` cycle
-after ``apb_rst_n`` rises, or later, completes normally.
+``apb_rst_n`` low resets the APB front end only. The reset is synchronized
+into ``apb_clk`` by two flops, so the front end enters reset two to three
+``apb_clk`` cycles after the pin falls and leaves it two to three cycles after
+the pin rises. While the front end is in reset and in the first ``apb_clk``
+cycle after it, ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata``
+is zero, so no transfer completes. An access in flight when the reset acts is
+abandoned: the core side may still complete it or refuse it on its own, so a
+write abandoned this way may or may not have taken effect. The next access
+after the APB reset waits until the core side has seen the old request drop.
+Core traffic, tables and registers are not touched by an APB reset. An access
+that starts in the fifth ``apb_clk`` cycle after ``apb_rst_n`` rises, or
+later, completes normally.
 
 APB access timing
 -----------------
 
 Every access has wait states: ``apb_pready`` rises no earlier than the second
 cycle of the access phase and, with both clocks running, within 16
-``apb_clk`` cycles. Reads and writes complete in order, one at a time.
+``apb_clk`` cycles. Reads and writes complete in order, one at a time. A write takes effect in
+the core domain before ``apb_pready`` rises for it, so a core output that
+depends on the register (for example ``status_interrupt`` after a write to
+``interrupt_enable``) can change a few cycles before the response.
 ``apb_prdata`` is zero except in the cycle of a read that ends without error.
 Byte address bits [1:0] are ignored.
 
