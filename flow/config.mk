@@ -1,0 +1,73 @@
+# flexe_slice on ASAP7, read by OpenROAD-flow-scripts
+
+export PROJECT_DIR ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+export FLOW_DIR     = $(PROJECT_DIR)/flow
+
+# design
+export PLATFORM        = asap7
+export DESIGN_NAME     = flexe_slice
+export DESIGN_NICKNAME = flexe_slice
+
+# TOP_FILE can point at another top while rtl/flexe_slice.v is a port list only
+export TOP_FILE       ?= $(PROJECT_DIR)/rtl/flexe_slice.v
+export VERILOG_FILES   = $(sort $(filter-out $(PROJECT_DIR)/rtl/flexe_slice.v,$(wildcard $(PROJECT_DIR)/rtl/*.v))) $(TOP_FILE)
+
+# constraints by mode
+export SDC_FILE         = $(PROJECT_DIR)/constraints/flexe_slice_func.sdc
+export FUNC_SDC_FILE    = $(PROJECT_DIR)/constraints/flexe_slice_func.sdc
+export SHIFT_SDC_FILE   = $(PROJECT_DIR)/constraints/flexe_slice_shift.sdc
+export CAPTURE_SDC_FILE = $(PROJECT_DIR)/constraints/flexe_slice_capture.sdc
+
+# bank macro
+export BANK_MASTER     = fakeregfile_128x64
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# libraries and corners
+# LVT comes first, so flops and clock buffers are LVT
+export ASAP7_USE_VT   = LVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# synthesis
+export ABC_CLOCK_PERIOD_IN_PS = 889
+export ADDER_MAP_FILE =
+export SYNTH_ARGS     = -noabc
+# mapped on their own, then flattened by the synthesis script
+export SYNTH_KEEP_MODULES = clock_mux bit_synchronizer reset_synchronizer
+export SYNTH_SCRIPT       = $(FLOW_DIR)/synth.tcl
+
+# floorplan
+export CORE_UTILIZATION  = 48
+export CORE_ASPECT_RATIO = 1.3
+# bottom top left right, in the ratio of the core so the die keeps 1.3
+export CORE_MARGIN       = 2.6 2.6 2.0 2.0
+export FOOTPRINT_TCL     = $(FLOW_DIR)/pin_placement.tcl
+# The scan swap comes before the core is sized, so the 48% counts the scan flops.
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_placement.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 0.54
+export TAPCELL_TCL       = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL           = $(FLOW_DIR)/pdn.tcl
+
+# placement
+# Cells spread over about three quarters of the free area, leaving the crossbar room to route.
+export PLACE_DENSITY         = 0.62
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL        = $(FLOW_DIR)/buffer_test_nets.tcl
+export SCAN_CHAINS           = 16
+
+# clock tree and repair
+# Hold inside the block reads 4 to 6 ps worse in flat chip-level timing, so the block keeps margin.
+export HOLD_SLACK_MARGIN      = 20
+export SETUP_SLACK_MARGIN     = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,111 @@
+# Scan chains by placement
+
+# The scan flops are cut into as many vertical stripes as there are chains, equal in count to
+# within one flop. Chain k runs up the west half of stripe k and down its east half, so it starts
+# and ends at the south edge, where scan_in[k] and scan_out[k] sit in the same west-to-east order.
+# SDFH has only QN, so each flop's SI takes the previous flop's QN net and the chains invert.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chains $::env(SCAN_CHAINS)
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc port_net {block name} {
+  set port [$block findBTerm $name]
+  if {$port eq "NULL"} {
+    utl::error FLW 401 "The design has no port $name."
+  }
+  set net [$port getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "${name}_net"]
+    $port connect $net
+  }
+  return $net
+}
+
+proc output_net {block inst} {
+  set pin [$inst findITerm QN]
+  set net [$pin getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "[$inst getName]_scan_qn"]
+    $pin connect $net
+  }
+  return $net
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    lassign [centre $inst] x y
+    lappend flops [list $x $y $inst]
+  }
+}
+set count [llength $flops]
+if {$count < $chains} {
+  utl::error FLW 402 "Only $count scan flops for $chains chains."
+}
+
+# stripes
+set flops [lsort -integer -index 0 $flops]
+set base [expr {$count / $chains}]
+set extra [expr {$count % $chains}]
+set start 0
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set length [expr {$base + ($chain < $extra ? 1 : 0)}]
+  set stripe [lrange $flops $start [expr {$start + $length - 1}]]
+  incr start $length
+
+  set half [expr {($length + 1) / 2}]
+  set order [concat \
+    [lsort -integer -increasing -index 1 [lrange $stripe 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]]
+
+  set previous [port_net $block "scan_in\[$chain\]"]
+  foreach flop $order {
+    set inst [lindex $flop 2]
+    set scan_pin [$inst findITerm SI]
+    if {[$scan_pin getNet] ne "NULL"} {
+      $scan_pin disconnect
+    }
+    $scan_pin connect $previous
+    set previous [output_net $block $inst]
+  }
+
+  # The RTL ties scan_out low. The tie is cut off and a buffer drives the port from the last flop.
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set out_net [port_net $block "scan_out\[$chain\]"]
+  foreach pin [$out_net getITerms] {
+    if {[$pin isOutputSignal]} {
+      set driver [$pin getInst]
+      $pin disconnect
+      if {[string match TIE* [[$driver getMaster] getName]] && [llength [$driver getITerms]] > 0} {
+        set used 0
+        foreach other [$driver getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+            set used 1
+          }
+        }
+        if {!$used} {
+          odb::dbInst_destroy $driver
+        }
+      }
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+  lassign [lindex $order end] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $out_net
+
+  utl::info FLW 403 "Scan chain $chain: $length flops."
+}
+
+utl::info FLW 404 "Stitched $count scan flops into $chains chains."
+
+global_connect

@@ -1,0 +1,54 @@
+#!/bin/bash
+# Landing checks: sign-off's function checks, the flow through global placement with its
+# own checks, and sign-off's early run on the placed database. Prints one line per step and
+# a closing count; exits non-zero if any step failed.
+set -u
+cd "$(dirname "$0")/.."
+
+SIGNOFF_CHECKS=${SIGNOFF_CHECKS:-lock,design,bench,mutants}
+CONFIG=signoff/flexe_slice.toml
+LOGS=build/ci
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+
+report() {
+  if [ "$2" -eq 0 ]; then
+    echo "ci: $1 PASS"
+    passed=$((passed + 1))
+  else
+    echo "ci: $1 FAIL (see $LOGS/$1.log)"
+    tail -n 20 "$LOGS/$1.log" | sed 's/^/    /'
+    failed=$((failed + 1))
+  fi
+}
+
+for tool in signoff openroad yosys verilator; do
+  if ! command -v "$tool" > /dev/null; then
+    echo "ci: $tool is not installed"
+    exit 1
+  fi
+done
+
+# function checks and the flow run side by side
+signoff run "$CONFIG" --only "$SIGNOFF_CHECKS" --out build/signoff_ci > "$LOGS/function.log" 2>&1 &
+function_pid=$!
+make --no-print-directory flow-ci > "$LOGS/flow.log" 2>&1
+flow_status=$?
+report flow $flow_status
+
+if [ $flow_status -eq 0 ]; then
+  make --no-print-directory signoff-early > "$LOGS/early.log" 2>&1
+  report early $?
+else
+  echo "ci: early not run, the flow failed" > "$LOGS/early.log"
+  report early 1
+fi
+
+wait $function_pid
+report function $?
+grep -E '^SIGNOFF' "$LOGS/function.log" | tail -n 1
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
