@@ -242,7 +242,9 @@ Multiframe lock (``status_multiframe_lock[i]``) is gained at the first block
 0 with OMF 0 after a block 0 with OMF 1 while frame lock is held, and the
 instance's multiframe then starts there. It is lost with frame lock, or when
 two frames in a row carry an OMF that disagrees with the frame count (0 in
-frames 0 to 15, 1 in frames 16 to 31). Without multiframe lock an instance is
+frames 0 to 15, 1 in frames 16 to 31). ``interrupt_status.lock_lost`` is set
+whenever frame lock is lost, by missed markers or by a lane error. The CRC is
+checked on every frame whose block 0 was taken, from the first marker on. Without multiframe lock an instance is
 never aligned.
 
 What is stored
@@ -336,8 +338,9 @@ is undefined. The strobe may be high in every cycle.
 The egress counts strobes in calendar positions 0 to 9 (an egress round),
 with one overhead strobe after every R rounds: R rounds of positions 0 to 9,
 then one overhead strobe, and again. The first strobe after the core reset is
-position 0 of the first round. A change of R takes effect at the next egress
-overhead strobe. The strobe at position 0 starts an egress round: that is the
+position 0 of the first round. Each egress period uses the R in force at the overhead strobe
+that starts it, so a change of R takes effect at the next egress overhead
+strobe, and the first period after a core reset uses the reset value, 1023. The strobe at position 0 starts an egress round: that is the
 round boundary at which read pointers advance and groups align or swap.
 
 For the blocks of an overhead strobe, ``tx_overhead`` is high, even lanes send
@@ -463,7 +466,8 @@ Byte address bits [1:0] are ignored.
 Registers
 ---------
 
-Widths not shown read as zero. RW1C bits clear where a 1 is written. A write
+Widths not shown read as zero. RW1C bits clear where a 1 is written. RC
+registers are counters: a read returns the count and has no side effect. A write
 to a counter clears it, whatever the data. A write to a read-only register is
 ignored and ends without error. An access to an address not listed ends with
 ``apb_pslverr``, returns zero and has no effect.
