@@ -219,7 +219,7 @@ module flexe_slice #(
   wire [INSTANCES-1:0]    multiframe_ready;
   wire [INSTANCES*7-1:0]  read_base;
   wire [INSTANCES*8-1:0]  fill;
-  wire                    skew_overflow;
+  wire [INSTANCES-1:0]    skew_overflow;
   wire                    underflow;
   wire                    overflow;
   wire                    stage2_valid;

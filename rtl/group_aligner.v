@@ -26,7 +26,7 @@ module group_aligner #(
   output wire [5:0]    multiframe_ready,
   output wire [41:0]   read_base,
   output reg  [47:0]   fill,
-  output reg           skew_overflow,
+  output reg  [5:0]    skew_overflow,
   output reg           underflow,
   output reg           overflow
 );
@@ -202,12 +202,12 @@ module group_aligner #(
   always @(posedge clock) begin
     if (!reset_n) begin
       aligned <= 6'b000000;
-      skew_overflow <= 1'b0;
+      skew_overflow <= 6'b000000;
       underflow <= 1'b0;
       overflow <= 1'b0;
     end else begin
       aligned <= aligned_next;
-      skew_overflow <= |skew_missed;
+      skew_overflow <= skew_missed;
       underflow <= round_start & (|(keep & ~align_now & fill_low));
       overflow <= round_start & (|(keep & ~align_now & fill_high));
     end

@@ -34,7 +34,7 @@ module register_file (
   input  wire [5:0]   lane_error,
   input  wire [5:0]   lock_lost,
   input  wire         conflict,
-  input  wire         skew_overflow,
+  input  wire [5:0]   skew_overflow,
   input  wire         underflow,
   input  wire         overflow,
   input  wire         swap_done,
@@ -158,7 +158,7 @@ module register_file (
   wire       interrupt_status_clock;
 
   assign interrupt_event[0] = conflict;
-  assign interrupt_event[1] = skew_overflow;
+  assign interrupt_event[1] = |skew_overflow;
   assign interrupt_event[2] = underflow;
   assign interrupt_event[3] = overflow;
   assign interrupt_event[4] = |lane_error;
@@ -200,6 +200,12 @@ module register_file (
   // global counters
   wire [15:0] conflict_count;
   wire [15:0] skew_overflow_count;
+
+  // one count for each member that missed its alignment in this cycle
+  wire [2:0] skew_overflow_events;
+
+  assign skew_overflow_events = {2'b00, skew_overflow[0]} + {2'b00, skew_overflow[1]} + {2'b00, skew_overflow[2]}
+                              + {2'b00, skew_overflow[3]} + {2'b00, skew_overflow[4]} + {2'b00, skew_overflow[5]};
   wire [15:0] underflow_count;
   wire [15:0] overflow_count;
 
@@ -207,7 +213,7 @@ module register_file (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
-    .event_pulse (conflict),
+    .event_count ({2'b00, conflict}),
     .clear       (write_access & global_hit & (word_select == 4'd6)),
     .count       (conflict_count)
   );
@@ -216,7 +222,7 @@ module register_file (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
-    .event_pulse (skew_overflow),
+    .event_count (skew_overflow_events),
     .clear       (write_access & global_hit & (word_select == 4'd7)),
     .count       (skew_overflow_count)
   );
@@ -225,7 +231,7 @@ module register_file (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
-    .event_pulse (underflow),
+    .event_count ({2'b00, underflow}),
     .clear       (write_access & global_hit & (word_select == 4'd8)),
     .count       (underflow_count)
   );
@@ -234,7 +240,7 @@ module register_file (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
-    .event_pulse (overflow),
+    .event_count ({2'b00, overflow}),
     .clear       (write_access & global_hit & (word_select == 4'd9)),
     .count       (overflow_count)
   );
@@ -255,7 +261,7 @@ module register_file (
         .clock       (clock),
         .reset_n     (reset_n),
         .test_mode   (test_mode),
-        .event_pulse (crc_error[i]),
+        .event_count ({2'b00, crc_error[i]}),
         .clear       (instance_write & (field_select == 3'd2)),
         .count       (crc_error_count)
       );
@@ -264,7 +270,7 @@ module register_file (
         .clock       (clock),
         .reset_n     (reset_n),
         .test_mode   (test_mode),
-        .event_pulse (lane_error[i]),
+        .event_count ({2'b00, lane_error[i]}),
         .clear       (instance_write & (field_select == 3'd3)),
         .count       (lane_error_count)
       );
