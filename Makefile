@@ -122,7 +122,9 @@ signoff-early: $(RESULTS)/3_3_place_gp.odb
 # ORFS builds the tree and repairs the functional mode (POST_CTS_TCL). Hold is then repaired in
 # capture and shift mode, each in a session of its own. Setup after those buffers is left to the
 # repair at global routing.
-CTS_KEY := $(PLACE_KEY)-$(call hash,flow/post_cts.tcl flow/repair_test_hold.tcl flow/test_clock_gates.tcl)
+CTS_FILES := flow/pre_cts.tcl flow/bank_clocks.tcl flow/post_cts.tcl flow/hold_cells.tcl flow/repair_test_hold.tcl \
+	flow/test_clock_gates.tcl
+CTS_KEY := $(PLACE_KEY)-$(call hash,$(CTS_FILES))
 $(eval $(call key_rule,cts,$(CTS_KEY)))
 TEST_HOLD = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/repair_test_hold.tcl
 
@@ -139,6 +141,52 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/cts.key
 	cp $(RESULTS)/4_3_shift_hold.odb $(RESULTS)/4_cts.odb
 	cp $(RESULTS)/3_place.sdc $(RESULTS)/4_cts.sdc
 
+# Insertion delay and skew at the registers, bank input hold and hold buffers of the built tree
+.PHONY: clock-report
+clock-report: $(RESULTS)/4_cts.odb
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_4_clock_report REPORT_INPUT=4_cts.odb
+	@grep 'FLW-062' $(WORK_HOME)/logs/asap7/flexe_slice/base/4_4_clock_report.log
+
+# routing
+# Global routing repairs against its own parasitics. Its congestion report and map are judged
+# before detailed routing, so it has a target of its own.
+GRT_KEY   := $(CTS_KEY)-$(call hash,flow/pre_global_route.tcl)
+ROUTE_KEY := $(GRT_KEY)
+$(eval $(call key_rule,global_route,$(GRT_KEY)))
+$(eval $(call key_rule,route,$(ROUTE_KEY)))
+
+.PHONY: global-route route finish
+global-route: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/global_route.key
+	rm -f $(RESULTS)/5_*.odb $(RESULTS)/5_*.sdc
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/route.key
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# finishing
+# Density fill, the final report with extracted parasitics, and the GDS from the final database
+FINISH_KEY := $(ROUTE_KEY)-$(call hash,flow/final_report_rc.tcl)
+$(eval $(call key_rule,finish,$(FINISH_KEY)))
+
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(RESULTS)/finish.key
+	rm -f $(RESULTS)/6_*
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+# Setup and hold per corner on the final database, and the layout picture for runs/
+.PHONY: final-timing layout-image
+final-timing: $(RESULTS)/6_final.gds
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/final_timing.tcl RUN_LOG_NAME_STEM=6_final_timing
+	@grep 'FLW-063' $(WORK_HOME)/logs/asap7/flexe_slice/base/6_final_timing.log
+
+PYTHON_EXE ?= python3
+layout-image: $(RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_image.py $< runs/flexe_slice_layout.png 600
+
 # landing checks
 # The README's test command: sign-off's function checks, the flow through global placement with
 # its own checks, and the early sign-off run.
@@ -148,3 +196,147 @@ ci:
 
 bench:
 	tb/run_bench.sh
+
+# project checks
+# Targets that sign-off does not measure, each run by a script of its own. Each check has a
+# -selftest target that feeds it a bad input and passes only when the check rejects it for the
+# expected reason.
+
+RESULTS   ?= $(CURDIR)/build/flow/results/asap7/flexe_slice/base
+CHECK_OUT ?= build/checks
+IR_DIR    ?= build/signoff/flexe_slice/ir
+
+# The flow rewrites its results when it reruns, so the checks read copies.
+PLACED_ODB := $(CHECK_OUT)/db/3_place.odb
+FINAL_ODB  := $(CHECK_OUT)/db/6_final.odb
+NETLIST_BENCH := $(CHECK_OUT)/netlist_bench
+
+.PHONY: checks netlist-bench \
+	check-power-ratio check-power-ratio-selftest check-vt-share check-vt-share-selftest \
+	check-utilization check-utilization-selftest four-state-sim four-state-sim-selftest \
+	scan-shift-sim scan-shift-sim-selftest mbist-netlist-sim mbist-netlist-sim-selftest \
+	check-clock-cell-drop check-clock-cell-drop-selftest
+
+checks: check-power-ratio check-vt-share check-utilization four-state-sim scan-shift-sim \
+	mbist-netlist-sim check-clock-cell-drop
+
+$(PLACED_ODB): $(RESULTS)/3_place.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# Built once for the power and MBIST runs, so that they don't build it side by side.
+netlist-bench: $(PLACED_ODB)
+	scripts/netlist_bench $(PLACED_ODB) $(NETLIST_BENCH)
+
+# power ratio
+check-power-ratio: netlist-bench
+	NETLIST_BENCH=$(NETLIST_BENCH) scripts/power_ratio $(PLACED_ODB) $(CHECK_OUT)/power_ratio
+
+# The sustained run measured against itself gives 1.0.
+check-power-ratio-selftest: netlist-bench
+	@if NETLIST_BENCH=$(NETLIST_BENCH) scripts/power_ratio $(PLACED_ODB) $(CHECK_OUT)/power_ratio_selftest \
+	    sustained sustained > $(CHECK_OUT)/power_ratio_selftest.log 2>&1; then \
+	  cat $(CHECK_OUT)/power_ratio_selftest.log; echo "check-power-ratio-selftest: a ratio of 1 passed"; exit 1; fi
+	@grep -q 'power_ratio: FAIL (ratio 1.000 is below 1.3)' $(CHECK_OUT)/power_ratio_selftest.log \
+	  || { cat $(CHECK_OUT)/power_ratio_selftest.log; echo "check-power-ratio-selftest: failed for another reason"; exit 1; }
+	@echo "check-power-ratio-selftest: pass (a ratio of 1 was rejected)"
+
+# Vt mix
+check-vt-share: $(PLACED_ODB)
+	scripts/check_vt_share $(PLACED_ODB)
+
+check-vt-share-selftest:
+	@mkdir -p $(CHECK_OUT)
+	@if scripts/check_vt_share tests/cases/vt_share_slvt.v > $(CHECK_OUT)/vt_share_selftest.log 2>&1; then \
+	  cat $(CHECK_OUT)/vt_share_selftest.log; echo "check-vt-share-selftest: 40% SLVT passed"; exit 1; fi
+	@grep -q 'SLVT share 40.00% is above 32%' $(CHECK_OUT)/vt_share_selftest.log \
+	  || { cat $(CHECK_OUT)/vt_share_selftest.log; echo "check-vt-share-selftest: failed for another reason"; exit 1; }
+	@echo "check-vt-share-selftest: pass (40% SLVT was rejected)"
+
+# utilization and outline
+check-utilization: $(PLACED_ODB)
+	scripts/check_utilization $(PLACED_ODB)
+
+check-utilization-selftest: $(PLACED_ODB)
+	DATABASE=$(PLACED_ODB) OUTPUT=$(CHECK_OUT)/wide_die.odb openroad -exit -no_init tests/cases/widen_die.tcl \
+	  > $(CHECK_OUT)/wide_die.log 2>&1
+	@if scripts/check_utilization $(CHECK_OUT)/wide_die.odb > $(CHECK_OUT)/utilization_selftest.log 2>&1; then \
+	  cat $(CHECK_OUT)/utilization_selftest.log; echo "check-utilization-selftest: the wide die passed"; exit 1; fi
+	@grep -q 'die aspect 1.08.. is not 1.3' $(CHECK_OUT)/utilization_selftest.log \
+	  || { cat $(CHECK_OUT)/utilization_selftest.log; echo "check-utilization-selftest: failed for another reason"; exit 1; }
+	@echo "check-utilization-selftest: pass (the wide die was rejected)"
+
+# four-state simulation of the RTL
+four-state-sim:
+	scripts/four_state_sim $(CHECK_OUT)/four_state
+
+four-state-sim-selftest:
+	@mkdir -p $(CHECK_OUT)
+	@if scripts/four_state_sim $(CHECK_OUT)/four_state_selftest tests/cases/reset_synchronizer_open.v \
+	    > $(CHECK_OUT)/four_state_selftest.log 2>&1; then \
+	  cat $(CHECK_OUT)/four_state_selftest.log; echo "four-state-sim-selftest: the open reset passed"; exit 1; fi
+	@grep -q '^traffic off: 500 cycles, 500 with an unknown control output' $(CHECK_OUT)/four_state_selftest.log \
+	  || { cat $(CHECK_OUT)/four_state_selftest.log; echo "four-state-sim-selftest: failed for another reason"; exit 1; }
+	@echo "four-state-sim-selftest: pass (the open reset was rejected)"
+
+# scan shift on the placed netlist
+scan-shift-sim: $(PLACED_ODB)
+	scripts/scan_shift_sim $(PLACED_ODB) $(CHECK_OUT)/scan_shift
+
+# One scan flop has its scan enable tied low, so its chain loads functional data there.
+scan-shift-sim-selftest: $(PLACED_ODB)
+	scripts/gate_netlist $(PLACED_ODB) $(CHECK_OUT)/scan_shift_selftest
+	python3 tests/cases/break_scan_enable.py $(CHECK_OUT)/scan_shift_selftest/netlist.v \
+	  $(CHECK_OUT)/scan_shift_selftest/broken.v
+	@if scripts/scan_shift_sim $(CHECK_OUT)/scan_shift_selftest/broken.v $(CHECK_OUT)/scan_shift_selftest \
+	    > $(CHECK_OUT)/scan_shift_selftest.log 2>&1; then \
+	  cat $(CHECK_OUT)/scan_shift_selftest.log; echo "scan-shift-sim-selftest: the broken chain passed"; exit 1; fi
+	@grep -q 'scan_shift_sim: FAIL ([0-9]* wrong bits)' $(CHECK_OUT)/scan_shift_selftest.log \
+	  || { cat $(CHECK_OUT)/scan_shift_selftest.log; echo "scan-shift-sim-selftest: failed for another reason"; exit 1; }
+	@grep '^chain .*[1-9][0-9]* wrong$$' $(CHECK_OUT)/scan_shift_selftest.log
+	@echo "scan-shift-sim-selftest: pass (the broken chain was rejected)"
+
+# memory BIST on the placed netlist
+mbist-netlist-sim: netlist-bench
+	NETLIST_BENCH=$(NETLIST_BENCH) scripts/mbist_netlist_sim $(PLACED_ODB) $(CHECK_OUT)/mbist
+
+# The macro model loses bit 17 of an all-ones word, which only the march test writes. The BIST
+# status register (0x014) must then show failed banks.
+mbist-netlist-sim-selftest: $(PLACED_ODB)
+	@mkdir -p $(CHECK_OUT)
+	@if MACRO_MODEL=tests/cases/fakeregfile_128x64_stuck_bit.v NETLIST_BENCH=$(CHECK_OUT)/netlist_bench_stuck_bit \
+	    scripts/mbist_netlist_sim $(PLACED_ODB) $(CHECK_OUT)/mbist_selftest > $(CHECK_OUT)/mbist_selftest.log 2>&1; then \
+	  cat $(CHECK_OUT)/mbist_selftest.log; echo "mbist-netlist-sim-selftest: the macro fault passed"; exit 1; fi
+	@grep -q 'mbist_netlist_sim: FAIL (BENCH FAIL \(memory BIST result\|read of 014 returned 0fff\)' $(CHECK_OUT)/mbist_selftest.log \
+	  || { cat $(CHECK_OUT)/mbist_selftest.log; echo "mbist-netlist-sim-selftest: failed for another reason"; exit 1; }
+	@echo "mbist-netlist-sim-selftest: pass (the macro fault was found)"
+
+# IR drop at clock cells, from sign-off's voltage files of the routed database
+check-clock-cell-drop:
+	@test -f $(RESULTS)/6_final.odb \
+	  || { echo "check_clock_cell_drop: FAIL (no routed database $(RESULTS)/6_final.odb)"; exit 1; }
+	@mkdir -p $(CHECK_OUT)/db
+	cp $(RESULTS)/6_final.odb $(FINAL_ODB)
+	scripts/check_clock_cell_drop $(FINAL_ODB) $(IR_DIR)
+
+# Hand-made voltage files put one clock gate above the limit on each rail.
+check-clock-cell-drop-selftest: $(PLACED_ODB)
+	@if scripts/check_clock_cell_drop $(PLACED_ODB) tests/cases/clock_cell_drop \
+	    > $(CHECK_OUT)/clock_cell_drop_selftest.log 2>&1; then \
+	  cat $(CHECK_OUT)/clock_cell_drop_selftest.log; echo "check-clock-cell-drop-selftest: the drops passed"; exit 1; fi
+	@grep -q 'VDD u_slot_crossbar.u_stage4_gate.u_icg (ICGx1_ASAP7_75t_L): 1.93%' $(CHECK_OUT)/clock_cell_drop_selftest.log \
+	  && grep -q 'VSS u_register_file.u_underflow_counter.u_clock_gate.u_icg (ICGx1_ASAP7_75t_L): 1.80%' \
+	    $(CHECK_OUT)/clock_cell_drop_selftest.log \
+	  || { cat $(CHECK_OUT)/clock_cell_drop_selftest.log; echo "check-clock-cell-drop-selftest: failed for another reason"; exit 1; }
+	@echo "check-clock-cell-drop-selftest: pass (both drops were found)"
+
+# full sign-off
+# Rebuilds the level to GDS where its inputs changed, runs the sign-off command and then the
+# project's own checks, and fails if either failed. It takes hours, so it runs outside CI.
+.PHONY: signoff
+signoff: $(RESULTS)/6_final.gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	echo "sign-off: build/signoff/flexe_slice/report.json; own checks: $(CHECK_OUT)/"; \
+	exit $$status

@@ -118,7 +118,8 @@ does not exist yet is marked pending.
        and a table loaded before its source aligned read undefined memory.
      - high
      - A valid entry whose source is not aligned sends the error block.
-     - lane_error, where an instance fails mid-traffic
+     - conflict, where a source loses its input while its slots are selected
+       and a table is loaded before its sources align
    * - R2-3
      - The per-layer IR budget of 1.2, 0.6 and 0.6% summed to 2.4% at virus
        power, while clock buffers and gates must stay within 1.6%.
@@ -130,5 +131,7 @@ does not exist yet is marked pending.
      - In scan capture the APB and core trees both carry ``scan_clk``, and
        paths between them race for hold. No mode times them.
      - medium
-     - A capture-mode timing check in the flow.
-     - capture-mode timing run (pending until the flow reports it)
+     - A capture mode in the constraints and in sign-off, with its own hold
+       repair in the flow after the clock tree.
+     - capture mode of the full sign-off run (pending); at placement its five
+       paths between the trees met hold by 55 ps or more

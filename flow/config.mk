@@ -62,12 +62,20 @@ export PRE_RESIZE_TCL        = $(FLOW_DIR)/buffer_test_nets.tcl
 export SCAN_CHAINS           = 16
 
 # clock tree and repair
-# Hold inside the block reads 4 to 6 ps worse in flat chip-level timing, so the block keeps margin.
-export HOLD_SLACK_MARGIN      = 20
+# Hold inside the block reads 4 to 6 ps worse in flat chip-level timing, so the block keeps that
+# much margin. Every scan link is a QN to SI path of about 30 ps, so a wider margin puts most of
+# the 11,000 links under repair.
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # routing
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/pre_global_route.tcl
+
+# finishing
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_rc.tcl

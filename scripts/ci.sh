@@ -5,9 +5,12 @@
 set -u
 cd "$(dirname "$0")/.."
 
-SIGNOFF_CHECKS=${SIGNOFF_CHECKS:-lock,design,bench,mutants}
+SIGNOFF_CHECKS=${SIGNOFF_CHECKS:-lock,design,bench,coverage,mutants}
 CONFIG=signoff/flexe_slice.toml
 LOGS=build/ci
+FLOW_WORK=$(pwd)/build/ci_flow
+FLOW_CORES=${FLOW_CORES:-8}
+SIGNOFF_CORES=${SIGNOFF_CORES:-6}
 mkdir -p "$LOGS"
 
 passed=0
@@ -32,14 +35,14 @@ for tool in signoff openroad yosys verilator; do
 done
 
 # function checks and the flow run side by side
-signoff run "$CONFIG" --only "$SIGNOFF_CHECKS" --out build/signoff_ci > "$LOGS/function.log" 2>&1 &
+signoff run "$CONFIG" --only "$SIGNOFF_CHECKS" -j "$SIGNOFF_CORES" --out build/signoff_ci > "$LOGS/function.log" 2>&1 &
 function_pid=$!
-make --no-print-directory flow-ci > "$LOGS/flow.log" 2>&1
+make --no-print-directory flow-ci WORK_HOME="$FLOW_WORK" NUM_CORES="$FLOW_CORES" > "$LOGS/flow.log" 2>&1
 flow_status=$?
 report flow $flow_status
 
 if [ $flow_status -eq 0 ]; then
-  make --no-print-directory signoff-early > "$LOGS/early.log" 2>&1
+  make --no-print-directory signoff-early WORK_HOME="$FLOW_WORK" NUM_CORES="$FLOW_CORES" > "$LOGS/early.log" 2>&1
   report early $?
 else
   echo "ci: early not run, the flow failed" > "$LOGS/early.log"
