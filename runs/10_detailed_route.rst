@@ -28,9 +28,10 @@ and shorts on M2 to M5:
    Total number of vias = 779096.
 
 No signal wire was put on M8 or M9. The second iteration had just started when
-this record was written, so there is no routed database, no fill, no final
-report and no GDS yet. Whether the later iterations clear the markers was not
-seen.
+the session that ran it ended, which stopped the router, so there is no routed
+database, no fill, no final report and no GDS from this run. Whether the later
+iterations clear the markers was not seen. The same chain was started again on
+the same global-route database (run 11).
 
 The target chain is ``make finish NUM_CORES=8``: detailed route, filler cells,
 density fill, the final report with extracted parasitics (M8 and M9 get their
@@ -44,6 +45,6 @@ Not checked
 
 Routing violations, the final slack per corner, the GDS and the layout
 picture are all still open. None of the finishing scripts (final_report_rc.tcl,
-final_timing.tcl, layout_image.py on a GDS) has run on this design yet.
+final_timing.tcl, scripts/layout_image.py on a GDS) has run on this design yet.
 final_timing.tcl was tried once on the global-route database without
 parasitics, only to check that it runs.

@@ -1,7 +1,10 @@
 run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
+4,global placement,46.3,0,-9.6,,,,work tree before e3d3547,RTL complete; die 141.3 x 183.7 um; 49.0% at global placement
+5,detailed placement,31.9,0,-8.4,,,,work tree before e3d3547,slack at global placement; flow-ci passed; test nets buffered
+6,detailed placement,11.2,0,,,,12162,work tree before e3d3547,54072 synthesized cells; 495 hold violations with ideal clocks
 7,detailed placement,20.25,0,,,,12195,37a30cf,make place from synthesis with the new stage keys; ideal clocks; 481 hold violations left to the tree stage
 7,clock tree trial,-75.42,,-133.41,,,,37a30cf,tree by hand; functional hold repair with BUFx2 at -99.7 ps after 2156 buffers; see 07_clock_tree_diagnosis.rst
 8,clock tree,0.08,0,5.61,,,12778,37a30cf,make cts; in-session figures of the functional repair; bank lead 74 to 104 ps fast and 136 to 201 ps slow; 4987 hold cells after capture and shift repair
 8,clock tree (read back),-1.71,-512,-33.8,,,,37a30cf,fresh functional session on 4_cts.odb; hold -21.3 ps fast; scan_out[6] -241 ps after shift-mode hold buffers
 9,global route,0.34,0,-0.7,0,,13531,37a30cf,make global-route; no overflow after 11 extra iterations; 3050 hold buffers added (8037 in all); 43 hold endpoints left; 18 slew and 1 capacitance violations
-10,detailed route (iteration 0),,,,,34999,13531,37a30cf,make finish; first of up to 64 iterations after 35 min; 552988 um of wire; still running when recorded; no final report or GDS
+10,detailed route (iteration 0),,,,,34999,13531,37a30cf,make finish; first of up to 64 iterations after 35 min; 552988 um of wire; stopped with its session in the second iteration; no final report or GDS

@@ -10,6 +10,12 @@ register port, full scan and a memory BIST. The chip carries eight of these slic
 
 ![flexe_slice layout](runs/flexe_slice_layout.png)
 
+The picture is the globally routed block of run 9 (141.4 x 183.9 um), cells coloured by unit:
+ingress lanes blue, overhead monitors orange, bank registers and flags green, aligner purple,
+connection tables yellow, read sequencer pink, crossbar and egress registers red, registers and
+APB teal, and cells whose names synthesis flattened grey. The twelve macros (dark) stand in three
+columns of four. It is drawn by `scripts/placement_image.py`.
+
 **The block is not signed off.** The table below gives each target with the run behind its figure.
 
 | target | specification | measured | run, commit |
@@ -72,9 +78,18 @@ each, with their figure.
 ## Status
 
 Closed: the specification, the RTL of every unit, the testbench (twelve runs, all passing on the
-RTL), the constraints of the three modes, and the flow through detailed placement, where setup is
-met with ideal clocks.
+RTL, with 98.9% line and 98.6% branch coverage and 27 of 30 mutants caught), the constraints of
+the three modes, the flow through placement, the clock tree with early bank clocks, and global
+routing with no overflow. The own checks pass on the placed netlist: power ratio, SLVT share,
+utilization, four-state simulation, scan shift through all 16 chains and the memory BIST.
 
-Open: the clock tree, routing and GDS; a full sign-off run; the IR maps; the power ratio; three
-mutants short of the bar; and the skew tolerance, which the 128-word macro cannot reach at the
-specification's 140 ns (design review DR-6).
+Open, and not signed off:
+- Detailed routing, fill and GDS have not completed, so no full sign-off run, IR map or routed
+  timing exists yet. The physical runs are of the RTL of commit 37a30cf; a later fix to the skew
+  overflow counter changes one counter and needs the flow to run again.
+- After global routing 43 hold endpoints (worst -0.7 ps), 18 slew and one capacitance violation
+  remain, and the chain end `scan_out[6]` misses its functional budget by 241 ps (run 9).
+- The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
+  review DR-6).
+- The drop at clock cells and on each rail, which waits for a sign-off IR run.
+- RTL freeze has not been declared.
