@@ -608,14 +608,17 @@ Cell count
    * - total
      - 43,700, about 14,000 of them flops
 
-The statement of work's size is 50,000 cells, and ``DESKEW_DEPTH`` is set to
-come nearest it. The specification's ``cells`` is 100,000, a ceiling at twice
-the target because synthesis settings alone move the count by half, and
-sign-off allows 1.5 times it, 150,000 synthesized cells. We report the count
-against 50,000 (design review DR-4).
+The statement of work's size is 50,000 cells. The specification's ``cells``
+is 100,000, a ceiling at twice the target because synthesis settings alone move
+the count by half, and sign-off allows 1.5 times it, 150,000 synthesized cells.
+We report the count against 50,000 (design review DR-4).
 
-.. note::
-
-   No synthesis has been run yet, so no count here is measured. The first
-   synthesis record in ``runs/`` gives the measured cell count and area, and
-   the outline above is corrected from it.
+The first synthesis of the whole RTL (run 6 in ``runs/``) gave 54,072 cells,
+11,449 of them flops, at ``DESKEW_DEPTH`` 256. The connection table and the
+banks' flag arrays are the largest overruns against the planning sizes.
+``DESKEW_DEPTH`` is the one setting that moves the count: at 128 the slice
+would come to roughly 51,500 cells, nearer the 50,000, but each lane would hold
+64 words and the skew tolerance would fall to about 35 to 46 ns. We keep 256,
+which already misses the required 140 ns, and the count stays 8% over the
+estimate. The outline was sized from the synthesized area at 48%: die 141.3 x
+183.7 um, core 137.2 x 178.2 um.
