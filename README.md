@@ -32,7 +32,7 @@ columns of four. It is drawn by `scripts/placement_image.py`.
 | virus / sustained cell power | at least 1.3 | 1.66 before the clock tree (estimate) | run 7, 37a30cf |
 | static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells | not measured | |
 | RTL coverage | 90% of lines and branches | 98.9% and 98.6% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, control passing | signoff mutants |
+| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 in control | signoff mutants |
 
 Bench figures come from the testbench of this commit on its RTL. Power figures rest on the
 typical-only SRAM model and the specification's 3.5 mW a macro, so they are estimates.
@@ -78,7 +78,7 @@ each, with their figure.
 ## Status
 
 Closed: the specification, the RTL of every unit, the testbench (twelve runs, all passing on the
-RTL, with 98.9% line and 98.6% branch coverage and 27 of 30 mutants caught), the constraints of
+RTL, with 98.9% line and 98.6% branch coverage, 29 of 30 mutants caught and 19 of 20 in control logic), the constraints of
 the three modes, the flow through placement, the clock tree with early bank clocks, and global
 routing with no overflow. The own checks pass on the placed netlist: power ratio, SLVT share,
 utilization, four-state simulation, scan shift through all 16 chains and the memory BIST.
