@@ -8,3 +8,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 8,clock tree (read back),-1.71,-512,-33.8,,,,37a30cf,fresh functional session on 4_cts.odb; hold -21.3 ps fast; scan_out[6] -241 ps after shift-mode hold buffers
 9,global route,0.34,0,-0.7,0,,13531,37a30cf,make global-route; no overflow after 11 extra iterations; 3050 hold buffers added (8037 in all); 43 hold endpoints left; 18 slew and 1 capacitance violations
 10,detailed route (iteration 0),,,,,34999,13531,37a30cf,make finish; first of up to 64 iterations after 35 min; 552988 um of wire; stopped with its session in the second iteration; no final report or GDS
+11,detailed route (iteration 1),,,,,34999,13531,37a30cf,same chain again from run 9; iteration 0 repeated 34999 markers; second iteration at 20% when recorded; no routed database

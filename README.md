@@ -43,7 +43,7 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run signoff/flexe_slice.toml --only lock,design,bench,mutants`, the flow through
+It runs `signoff run signoff/flexe_slice.toml --only lock,design,bench,coverage,mutants`, the flow through
 global placement with its own checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies, and the floorplan and scan targets, with a self-test that the
 floorplan check rejects a turned macro), and `signoff run --early` on the placed database. It ends
@@ -78,8 +78,8 @@ each, with their figure.
 ## Status
 
 Closed: the specification, the RTL of every unit, the testbench (twelve runs, all passing on the
-RTL, with 98.9% line and 98.6% branch coverage, 29 of 30 mutants caught and 19 of 20 in control logic), the constraints of
-the three modes, the flow through placement, the clock tree with early bank clocks, and global
+RTL, with 98.9% line and 98.6% branch coverage, 29 of 30 mutants caught and 19 of 20 in control
+logic), the constraints of the three modes, the flow through placement, the clock tree with early bank clocks, and global
 routing with no overflow. The own checks pass on the placed netlist: power ratio, SLVT share,
 utilization, four-state simulation, scan shift through all 16 chains and the memory BIST.
 
