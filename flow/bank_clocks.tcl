@@ -3,9 +3,10 @@
 # Each bank's wclk and rclk get a BUFx12 of their own, driven from the register tree at the
 # first net above the bank's input registers that leaves the lead below. The lead is read at the
 # fast corner, where it is smallest, from the early arrivals of the loaded corners. Nets behind a
-# clock gate are never used, since the banks must see every edge. The buffer and the wire back
-# up the tree take part of the difference in arrival, so each bank starts at the lowest net that
-# could give the lead and moves up one net at a time until the measured lead reaches it.
+# clock gate are never used, since the banks must see every edge, and neither are the nets
+# between a gate's delay stages, which a BUFx12 would load. The buffer and the wire back up the
+# tree take part of the difference in arrival, so each bank starts at the lowest net that could
+# give the lead and moves up one net at a time until the measured lead reaches it.
 #
 # The lead at the slow corner is about twice the fast one, and there it eats the read data's
 # hold at the bank read register (218 ps less 10%). A bank whose slow lead passes lead_limit gets
@@ -45,10 +46,10 @@ proc tree_nets {register} {
   set gated 0
   set net [[$register findITerm CLK] getNet]
   while {1} {
-    if {!$gated} {
+    set driver [driver_pin $net]
+    if {!$gated && ($driver eq "" || ![string match *_clock_delay* [[$driver getInst] getName]])} {
       lappend nets $net
     }
-    set driver [driver_pin $net]
     if {$driver eq ""} {
       break
     }

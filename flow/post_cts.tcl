@@ -6,8 +6,13 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
+source $::env(FLOW_DIR)/gate_clocks.tcl
 source $::env(FLOW_DIR)/bank_clocks.tcl
 detailed_placement
+estimate_parasitics -placement
+
+# The delay stages moved the mean arrival, so the port budgets are set again.
+source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
 # tree report
