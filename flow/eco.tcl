@@ -13,7 +13,9 @@ source $::env(FLOW_DIR)/final_report_rc.tcl
 proc extracted_timing {} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(RESULTS_DIR)/eco.spef
-  read_spef $::env(RESULTS_DIR)/eco.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/eco.spef
+  }
   foreach scene {slow fast} {
     report_worst_slack -max -scenes $scene
     report_worst_slack -min -scenes $scene
@@ -40,7 +42,23 @@ source $::env(FLOW_DIR)/hold_cells.tcl
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Cells that the repair left alone are locked while the new and resized ones are legalized, so
+# that their wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && \
+    [dict get $before $name] eq [list [[$inst getMaster] getName] $x $y]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # nets to route again
