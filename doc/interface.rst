@@ -390,9 +390,11 @@ sets swap pending. At the egress round boundary at which an aligned member of
 that group has its read pointer on the first data cycle of a multiframe, every
 marked entry swaps (its standby copy becomes active), all marks clear, swap
 pending clears and ``interrupt_status.swap_done`` is set. The round that starts
-there is read with the new entries on every lane. If no aligned instance
-carries the named group number at a round boundary, the swap is made at that
-boundary.
+there is read with the new entries on every lane. The read pointer is
+compared with the multiframe start as a whole count, not only in its low 16
+bits, so a multiframe gives one swap boundary however long it is (2,618,880
+data cycles at R = 1023). If no aligned instance carries the named group
+number at a round boundary, the swap is made at that boundary.
 
 While a swap is pending, a write to the standby table or to
 ``swap_control`` ends with ``apb_pslverr`` and changes nothing. Reads are
