@@ -36,7 +36,7 @@ figure.
 | static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells | not measured | |
 | flat timing across levels | | not applicable: the block is one flat level, so there is no hierarchy to time flat | |
 | RTL coverage | 90% of lines and branches | 98.9% and 99.1% | signoff coverage, commit fbb64c5 (CI) |
-| mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 in control | signoff mutants, commit 1e53be1 |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control; 29 of 30 without the extra bench `test=swap_long`, which a release does not count | signoff mutants, commit 82335b3 |
 
 Bench figures come from the testbench of this commit on its RTL. Power figures rest on the
 typical-only SRAM model and the specification's 3.5 mW a macro, so they are estimates.
