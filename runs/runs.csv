@@ -16,3 +16,9 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 13,detailed placement,55.61,0,,,,,0394db2 RTL; flow 2c1ff51,macros on the M4 and M5 tracks; ideal clocks
 13,clock tree,,,,,,,0394db2 RTL; flow 2c1ff51,bank lead 57.6 to 74.2 ps fast (search capped at 24 rounds) and 116.1 to 157.2 ps slow; SRAM hold +42.0 ps FF; 4743 hold cells
 13,global route,-36.06,-319.2,5.34,0,,,0394db2 RTL; flow 2c1ff51,no overflow; no DRT-0418 at pin access (run 12: every macro pin); 1489 hold endpoints repaired; 0 slew and 0 capacitance violations; worst path tx_valid[0] from a late egress register
+14,detailed placement,55.61,0,,,,,0394db2 RTL; flow 894e1ff,make finish from the floorplan; ideal clocks
+14,clock tree,-2.40,,5.51,,,,0394db2 RTL; flow 894e1ff,285 BUFx2 delay stages in front of clock gates; skew 84.7 ps slow; ports +25.4 to +49.4 ps (ingress) from the mean; bank lead 65.4 to 84.1 ps fast; SRAM hold +50.9 ps FF; 4615 hold buffers; in-session figures after the functional repair
+14,global route,-1.67,-3.78,-4.28,0,,13383,0394db2 RTL; flow 894e1ff,no overflow; 1022 hold buffers added; 0 slew and 0 capacitance violations; worst setup APB address into the table read mux; worst hold a scan link in functional mode
+14,detailed route (iteration 0),,,,,24972,13383,0394db2 RTL; flow 894e1ff,73 min; 532601 um of wire; markers mostly on M2 and M3 (eolKeepOut 6612 on M2)
+15,clock tree,9.61,,3.57,,,,0394db2 RTL; flow 894e1ff with bank clocks before the gate stages (trial),1389 delay stages; skew 42.3 ps slow; every port register within 22 ps of the mean; 5894 hold buffers
+15,global route,-55.81,-160.03,-5.31,0,,13610,0394db2 RTL; flow 894e1ff with bank clocks before the gate stages (trial),worst setup multiframe_age into the read sequencer; worst hold a bank read data register; not routed further

@@ -1,0 +1,129 @@
+Run 14: clock gate branches level with the free tree, first routed database
+===========================================================================
+
+Run 14 is the frozen RTL (0394db2) with the flow of commit 894e1ff: run 13's macros on the
+tracks, the bank search without its round cap (444126c), and new delay stages in front of the
+clock gates (``flow/gate_clocks.tcl``). ``make finish NUM_CORES=8`` rebuilt it from the floorplan,
+since the power grid script had changed in a comment only; synthesis was reused.
+
+Cause
+-----
+
+Runs 12 and 13 missed setup at global route on paths whose budget counts from the mean clock
+arrival: an APB address into the table read mux in run 12 and an egress output in run 13. A
+tree-only session on run 13's clock-tree database showed where the spread comes from. The tree
+builder puts every clock gate high on the register tree with few buffers below it, while a free
+register has ten BUFx12 levels above it:
+
+.. list-table:: registers of run 13 by cells between the clock pin and the root, slow corner
+   :header-rows: 1
+
+   * - cells above the register
+     - registers
+     - arrival against the mean
+   * - 9 (gated)
+     - 624
+     - -81.4 to -54.8 ps
+   * - 10 (gated)
+     - 1,874
+     - -75.1 to -22.0 ps
+   * - 11 (gated)
+     - 3,274
+     - -51.1 to -0.1 ps
+   * - 12 (free and gated)
+     - 5,554
+     - -53.2 to +62.8 ps
+
+The ingress and status registers are free and sat 39 to 63 ps after the mean. Most egress
+registers sit behind the crossbar's gates and sat up to 59 ps before it.
+
+Fix
+---
+
+``gate_clocks.tcl`` walks the register tree from the core clock mux, finds the 434 clock gates
+that hang on it and the 3,725 free registers, and puts BUFx2 stages in front of each early gate
+until the mean arrival of its registers is nearest that of the free registers. It runs after the
+tree is built and ahead of the bank clocks, and the functional SDC is read again after both, so
+that the port budgets follow the new mean. A first version moved the gates onto later nets of
+the free tree instead. It loaded those nets, moved the free registers too, and did not converge
+(egress -166 to +218 ps after four passes), so it was dropped.
+
+Clock tree
+----------
+
+In run 14 the stages went in ahead of the bank clocks, so the bank buffers, which hang on the
+root and the upper nets, loaded the tree after the free mean had been read. The free registers
+then moved later and the ingress registers kept part of their offset.
+
+.. list-table:: make clock-report figures (run 14 read from its clock-tree database)
+   :header-rows: 1
+
+   * - figure
+     - run 13
+     - run 14
+   * - core_clk insertion, slow
+     - 315.9 to 460.1 ps (mean 397.2)
+     - 374.0 to 458.7 ps (mean 409.2)
+   * - core_clk skew, slow / fast
+     - 144.2 / 74.5 ps
+     - 84.7 / 45.8 ps
+   * - ingress registers from the mean, slow
+     - +38.7 to +62.7 ps
+     - +25.4 to +49.4 ps
+   * - egress registers from the mean, slow
+     - -59.4 to +51.0 ps
+     - -30.0 to +37.6 ps
+   * - status registers from the mean, slow
+     - +52.8 to +54.5 ps
+     - +39.5 to +41.2 ps
+   * - bank lead, fast
+     - 57.6 to 74.2 ps
+     - 65.4 to 84.1 ps
+   * - bank lead, slow
+     - 116.1 to 157.2 ps
+     - 125.1 to 164.6 ps
+   * - SRAM input hold, FF
+     - +42.0 ps
+     - +50.9 ps
+   * - delay stages in front of gates
+     - none
+     - 285
+   * - hold buffers after the stage
+     - 4,743
+     - 4,615
+
+After the tree and the functional repair the stage reported setup -2.40 ps and hold +5.51 ps
+(in-session figures; the stage's own metrics show the slack before the repair).
+
+Global route
+------------
+
+No overflow (26.94% of the resources used, 655,857 um of wire), no slew or capacitance
+violation. The repair found 312 setup endpoints and 1,016 hold endpoints and added 1,022 hold
+buffers. Setup ends at -1.67 ps (TNS -3.78 ps, three endpoints) against run 13's -36.06 ps.
+The worst path is run 12's again, the APB address register of the core side
+(``u_apb_bridge.core_address[0]``) through the 120-entry table read mux into
+``u_connection_table.table_read_data[9]``. Hold ends at -4.28 ps (five endpoints), on a scan
+link (QN to SI) that the flow times in the functional mode with the scan enable free.
+
+Detailed route
+--------------
+
+The router started straight after global route, with no overflow and setup within 2 ps. Pin
+access reported no off-grid macro pin. Its first iteration took 73 minutes on 8 threads and left
+24,972 markers (run 12: 34,631 after 78 minutes), nearly all on M2 and M3:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 24972.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1179      0    372      0    115      0     14      0      2      0      0
+   Metal Spacing      360    668      0   1964      0    245      0    155      0      9      0      2
+   Recheck             15   3850      0   2446      0    710      0    229      0     23      0      4
+   Short                0   2152     93    826     30    204     38    216      5     52      0     19
+   eolKeepOut           0   6612      0   1200      0    539      0    129      0      9      0      0
+
+Global route had left M2 at 35.7% and M3 at 41.4% of their resources, while M4 to M7 were at 7 to
+24%. The stock adjustment of 0.25 on every layer lets the global router fill M2 as much as the
+upper layers, and M2 is where the cells' pins are reached. A larger adjustment on M2 and M3 is
+the change to judge next at global route.
