@@ -10,7 +10,7 @@ register port, full scan and a memory BIST. The chip carries eight of these slic
 
 ![flexe_slice layout](runs/flexe_slice_layout.png)
 
-The picture is the globally routed block of run 13 (141.5 x 184.0 um), cells coloured by unit:
+The picture is the globally routed block of run 14 (141.5 x 184.0 um), cells coloured by unit:
 ingress lanes blue, overhead monitors orange, bank registers and flags green, aligner purple,
 connection tables yellow, read sequencer pink, crossbar and egress registers red, registers and
 APB teal, and cells whose names synthesis flattened grey. The twelve macros (dark) stand in three
@@ -22,9 +22,10 @@ figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +55.6 ps at detailed placement (ideal clocks); -36.1 ps at global route (TNS -319 ps) | run 13, flow 2c1ff51 |
-| hold | met at FF, func and shift | +5.34 ps at global route (worst reported path) | run 13, flow 2c1ff51 |
-| bank clock lead (DR-11) | at least 60 ps at FF | 65.5 to 77.9 ps FF, 126.4 to 160.7 ps SS, SRAM input hold +50.2 ps FF (run 12); 57.6 to 74.2 ps FF in run 13, whose search stopped at its round cap; 66.1 to 78.5 ps with the cap lifted (tree-only session) | runs 12 and 13, commit 444126c |
+| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +55.6 ps at detailed placement (ideal clocks); -1.67 ps at global route (TNS -3.78 ps) | run 14, flow 894e1ff |
+| hold | met at FF, func and shift | -4.28 ps at global route (five endpoints, a scan link timed with the scan enable free) | run 14, flow 894e1ff |
+| bank clock lead (DR-11) | at least 60 ps at FF | 65.4 to 84.1 ps FF, 125.1 to 164.6 ps SS, SRAM input hold +50.9 ps FF | run 14, flow 894e1ff |
+| port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | slow: ingress +25.4 to +49.4 ps, egress -30.0 to +37.6 ps, status +39.5 to +41.2 ps; fast within 27 ps (clock-tree stage) | run 14, make clock-report |
 | synthesized cells | about 50,000 (ceiling 150,000) | 54,260 | run 12 |
 | ingress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
 | egress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
@@ -102,32 +103,31 @@ each, with their figure.
 ## Status
 
 The RTL is frozen at commit 0394db2: no file under `rtl/` has changed since. Run 12 took it from
-synthesis to global routing, and run 13 repeated that with the macros on the routing tracks. The
+synthesis to global routing, run 13 repeated that with the macros on the routing tracks, and
+run 14 added the clock gates' delay stages and went on to detailed routing. The
 outline that 48% gives on it is a 137.484 x 178.470 um core (24,536.8 um2) in a 141.536 x
 183.997 um die (26,042.2 um2), from 11,803.8 um2 of cells and macros after the scan swap (the
 plan, floorplan section).
 
-Closed: the specification, the RTL of every unit, the testbench (twelve runs, all passing on the
-RTL, with 98.9% line and 99.1% branch coverage, 29 of 30 mutants caught and 20 of 20 in control
-logic), the constraints of the three modes, the flow through global routing with no overflow,
+Closed: the specification, the RTL of every unit, the testbench (twelve runs and the extra run
+`test=swap_long`, all passing on the RTL, with 98.9% line and 99.1% branch coverage, 30 of 30
+mutants caught and 20 of 20 in control logic), the constraints of the three modes, the flow through global routing with no overflow,
 scan chains that end on core flops (no shift-mode hold buffer on any chain end), early bank clocks
 with the slow-corner lead capped, and the bump feed points of the plan as `power.sources`. The own
 checks pass on the global-route netlist of run 12: scan shift through all 16 chains, the memory
 BIST, SLVT share and the power ratio; utilization passes on its placed database.
 
 Open, and not signed off:
-- Detailed routing has not completed. In run 12 every signal pin of the bank macros was off the
-  routing grid, the first iteration left 34,631 markers and the second was too slow to finish.
-  In run 13 the macros stand on the tracks and pin access reports no off-grid pin, but its
-  detailed routing has not been run. `make eco` (flow/eco.tcl) is written for the last
-  violations after routing but has not run yet.
-- So there is no GDS, no full sign-off run, no routed timing and no IR map of the virus run,
-  and the drop at clock cells (signoff/pending) is unmeasured.
-- Setup misses by 36.1 ps at global route in run 13 (40.7 ps in run 12). Both worst paths are
-  set by the tree: at the slow corner the ingress and status registers clock 39 to 63 ps after
-  the core mean and the egress registers from 59 ps before it to 51 ps after, while every port
-  budget counts from that mean. Sign-off's port-register
-  skew may not accept those offsets either. The next step is an early branch for the edge
-  registers, built in the clock-tree stage like the bank clocks.
+- Detailed routing of run 14 is in progress. Its first iteration left 24,972 markers in 73
+  minutes, mostly on M2 and M3 (run 12: 34,631 with every macro pin off the grid). Until it
+  ends there is no GDS, full sign-off run, routed timing or IR map of the virus run, and the
+  drop at clock cells (signoff/pending) is unmeasured. `make eco` (flow/eco.tcl) is written for
+  the last violations after routing but has not run yet.
+- The clock gates now get delay stages that bring their registers level with the free tree
+  (run 14). Setup at global route went from -36.1 ps (run 13) to -1.67 ps. The ingress
+  registers still clock up to 49.4 ps after the mean at the slow corner, against sign-off's
+  44.4 ps. Sizing the stages after the bank clocks (run 15, a trial to global route) puts every
+  port register within 22 ps, but the fully balanced tree then misses setup by 55.8 ps on an
+  overhead monitor path.
 - The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
   review DR-6).
