@@ -22,3 +22,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 14,detailed route (iteration 0),,,,,24972,13383,0394db2 RTL; flow 894e1ff,73 min; 532601 um of wire; markers mostly on M2 and M3 (eolKeepOut 6612 on M2)
 15,clock tree,9.61,,3.57,,,,0394db2 RTL; flow 894e1ff with bank clocks before the gate stages (trial),1389 delay stages; skew 42.3 ps slow; every port register within 22 ps of the mean; 5894 hold buffers
 15,global route,-55.81,-160.03,-5.31,0,,13610,0394db2 RTL; flow 894e1ff with bank clocks before the gate stages (trial),worst setup multiframe_age into the read sequencer; worst hold a bank read data register; not routed further
+16,global route,-2.92,-5.00,4.47,0,,,0394db2 RTL; flow 5cedc22 with M2 0.5 and M3 0.4 global-route adjustments (trial),run 14's clock-tree database; M2 demand 21% lower and M3 14% lower than run 14; 666732 um of wire; 1014 hold buffers
