@@ -169,10 +169,11 @@ clock-report: $(RESULTS)/4_cts.odb
 GRT_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
 	INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* SDF* ICG* DFFHQx4*
 GRT_KEY   := $(CTS_KEY)-$(call hash,flow/pre_global_route.tcl)-$(shell echo '$(GRT_DONT_USE)' | sha256sum | cut -c1-8)
-# The detailed router stops after this many iterations, clean or not. A first pass at fewer
-# iterations gives a dirty but complete database for sign-off; the key holds the count.
-ROUTE_ITERATIONS ?= 64
-ROUTE_KEY := $(GRT_KEY)-$(ROUTE_ITERATIONS)
+# The detailed router stops after iteration ROUTE_END_ITERATION (counted from 0), clean or not.
+# A first pass with an early stop gives a dirty but complete database for sign-off. The key holds
+# the number, so a plain make routes again to the flow's default of 64.
+ROUTE_END_ITERATION ?= 64
+ROUTE_KEY := $(GRT_KEY)-$(ROUTE_END_ITERATION)
 $(eval $(call key_rule,global_route,$(GRT_KEY)))
 $(eval $(call key_rule,route,$(ROUTE_KEY)))
 
@@ -185,7 +186,7 @@ $(RESULTS)/5_1_grt.odb: $(RESULTS)/4_cts.odb $(RESULTS)/global_route.key
 	$(ORFS) do-5_1_grt DONT_USE_CELLS="$(GRT_DONT_USE)"
 
 $(RESULTS)/5_route.odb: $(RESULTS)/5_1_grt.odb $(RESULTS)/route.key
-	$(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DETAILED_ROUTE_END_ITERATION=$(ROUTE_END_ITERATION) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # finishing
 # Density fill, the final report with extracted parasitics, and the GDS from the final database
