@@ -125,5 +125,15 @@ access reported no off-grid macro pin. Its first iteration took 73 minutes on 8 
 
 Global route had left M2 at 35.7% and M3 at 41.4% of their resources, while M4 to M7 were at 7 to
 24%. The stock adjustment of 0.25 on every layer lets the global router fill M2 as much as the
-upper layers, and M2 is where the cells' pins are reached. A larger adjustment on M2 and M3 is
-the change to judge next at global route.
+upper layers, and M2 is where the cells' pins are reached. Run 16 judged a larger adjustment on
+M2 and M3 at global route.
+
+The second iteration reached 20% after 26 minutes, with a load of 19 on 15 cores from a
+continuous-integration run and a trial beside it. At that pace the router would not have ended
+in time for a sign-off run in the same session, so it was stopped. The route stage was run again
+from the same global route with an early stop, to give a complete but dirty database on which
+the whole sign-off run lists every open item. The router's end iteration is the last one it
+runs, so the first try at 1 went on into a second iteration and was stopped too. The third try
+stops after iteration 0 (``ROUTE_END_ITERATION=0``, commit 9a11427), which repeated the first
+iteration's 24,972 markers exactly at the first try. A plain ``make`` routes to the flow's
+default of 64.
