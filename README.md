@@ -32,8 +32,8 @@ figure.
 | strobe to block at the pins | at most 8 cycles | 7, checked on every strobe | every bench run |
 | skew tolerance | 140 ns | 116.5 to 128 ns (91 to 100 addresses), a listed miss | plan; bench test=deskew |
 | utilization | 48% at the planned outline | 49.70% of a 137.484 x 178.470 um core | run 12, scripts/check_utilization |
-| SLVT share | at most 32% of cells | 5.04% | run 12 at global route, scripts/check_vt_share |
-| virus / sustained cell power | at least 1.3 | 1.380 at global route (estimate) | run 12, scripts/power_ratio |
+| SLVT share | at most 32% of cells | 4.99% | run 14 at global route, scripts/check_vt_share |
+| virus / sustained cell power | at least 1.3 | 1.374 at global route (estimate) | run 14, scripts/power_ratio |
 | static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells | not measured | |
 | flat timing across levels | | not applicable: the block is one flat level, so there is no hierarchy to time flat | |
 | RTL coverage | 90% of lines and branches | 98.9% and 99.1% | signoff coverage, commit fbb64c5 (CI) |
@@ -114,14 +114,19 @@ Closed: the specification, the RTL of every unit, the testbench (twelve runs and
 mutants caught and 20 of 20 in control logic), the constraints of the three modes, the flow through global routing with no overflow,
 scan chains that end on core flops (no shift-mode hold buffer on any chain end), early bank clocks
 with the slow-corner lead capped, and the bump feed points of the plan as `power.sources`. The own
-checks pass on the global-route netlist of run 12: scan shift through all 16 chains, the memory
-BIST, SLVT share and the power ratio; utilization passes on its placed database.
+checks pass on the global-route netlist of run 14: scan shift through all 16 chains, the memory
+BIST, SLVT share and the power ratio; utilization passed on run 12's placed database, whose
+outline run 14 keeps.
 
 Open, and not signed off:
-- Detailed routing of run 14 is in progress. Its first iteration left 24,972 markers in 73
-  minutes, mostly on M2 and M3 (run 12: 34,631 with every macro pin off the grid). Until it
-  ends there is no GDS, full sign-off run, routed timing or IR map of the virus run, and the
-  drop at clock cells (signoff/pending) is unmeasured. `make eco` (flow/eco.tcl) is written for
+- Detailed routing has not completed. Run 14's first iteration left 24,972 markers in 73
+  minutes, mostly on M2 and M3 (run 12: 34,631 with every macro pin off the grid), and its
+  second was on course for well over an hour. A first pass that stops after iteration 0
+  (`ROUTE_END_ITERATION=0`) is being routed to give a dirty but complete database for the whole
+  sign-off run. Until then there is no GDS, full sign-off run, routed timing or IR map of the
+  virus run, and the drop at clock cells (signoff/pending) is unmeasured. Run 16 moved a fifth
+  of the M2 wire to the upper layers at global route (more adjustment on M2 and M3) with timing
+  unchanged; whether that shortens detailed routing is not yet known. `make eco` (flow/eco.tcl) is written for
   the last violations after routing but has not run yet.
 - The clock gates now get delay stages that bring their registers level with the free tree
   (run 14). Setup at global route went from -36.1 ps (run 13) to -1.67 ps. The ingress
