@@ -113,6 +113,13 @@ The bank macros' clock pins are fed ahead of the registers that drive them
 and counters are clock gated through the ``clock_gate`` wrapper around ICGx1,
 whose test enable is ``test_mode``.
 
+The port budgets count from the mean arrival of the core tree, so the port
+registers must clock close to it. The tree builder hangs the clock gates high
+on the tree with few buffers below them, which left the gated registers up to
+105 ps (slow corner) before the free ones and the mean between the two. After
+the tree is built, each gate gets BUFx2 delay stages in front of its clock pin
+until the mean arrival of its registers is nearest that of the free registers.
+
 ``core_rst_n`` and ``apb_rst_n`` are active low and asynchronous at the pins.
 Each enters through a two-flop ``reset_synchronizer`` and is used
 synchronously from there, because no ASAP7 scan flop has an asynchronous

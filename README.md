@@ -56,7 +56,8 @@ with a line `N passed, N failed`.
 
 Other targets: `make bench` (the twelve testbench runs in Verilator), the stages `make synth`,
 `floorplan`, `place`, `cts`, `global-route`, `route`, `finish` (fill, final report and GDS) and
-`eco` (repairs on the routed database), `make clock-report` (insertion, skew, bank leads and the
+`eco` (repairs on the routed database; `make finish ROUTE_END_ITERATION=0` stops the detailed
+router after its first iteration, for a dirty but complete database), `make clock-report` (insertion, skew, bank leads and the
 port registers against the mean), `make power-sources` (the bump feed points for the sign-off
 configuration), and the own checks below. `make signoff` rebuilds the level to GDS where its
 inputs changed, runs `signoff run signoff/flexe_slice.toml` and then `make checks`, and prints
