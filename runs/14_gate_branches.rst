@@ -137,3 +137,62 @@ runs, so the first try at 1 went on into a second iteration and was stopped too.
 stops after iteration 0 (``ROUTE_END_ITERATION=0``, commit 9a11427), which repeated the first
 iteration's 24,972 markers exactly at the first try. A plain ``make`` routes to the flow's
 default of 64.
+
+Finish and sign-off
+-------------------
+
+The route stage stopped after iteration 0 (24,972 markers, the same count as the first try), and
+fill, the final report and the GDS followed. ``signoff run signoff/flexe_slice.toml -j 12
+--record`` then ran every check on this dirty database, and the project's own checks ran on its
+netlist. Each miss is a row in signoff/pending.
+
+.. list-table:: sign-off on run 14 (first-iteration routing)
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, placement, size, design, grid, equiv, macros, bench, parasitics, corners, coverage, power, mutants
+     - pass
+   * - structure
+     - 20 unread inputs and 2 constant outputs (APB) not listed under ``[[allow]]``
+   * - crossings
+     - 96 crossings of the APB bridge with no ``[[crossing]]`` entry
+   * - lvs
+     - 1,470 shorts traced in the GDS, from the unfinished routing
+   * - electrical
+     - 89 pins over the slew limit at SS (worst 407 ps); scan_in[5] to [7] without a port buffer
+   * - slack
+     - setup -31.5 ps at SS (APB address into the table read mux, 13 endpoints); hold -13.1 ps at
+       FF (scan links, 115 endpoints)
+   * - gatesim
+     - every run passes on the final netlist and fails on the synthesized one (apb_pready in
+       the first access cycle)
+   * - drc
+     - markers in 13 rules on the 57 windows drawn, all from the unfinished routing
+   * - ir
+     - 4.19% on VDD and 3.94% on VSS at virus power, against 2.4%
+
+The IR map of this run (``runs/ir_map_run14.png``, VDD left, VSS right, blue at no drop and red
+at 2.4% and above, drawn by ``scripts/ir_map.py`` from sign-off's voltage files) shows the worst
+drop on the bank macros' supply pins in the west column and in the north-west quarter, with the
+bumps as cool spots. Sign-off's voltage files hold the cells' M1 pins only, so the drop per grid
+layer that design review DR-9 asks for is not read from them.
+
+.. list-table:: own checks on run 14's final netlist
+   :header-rows: 1
+
+   * - check
+     - result
+   * - scan shift, 16 chains
+     - pass
+   * - memory BIST
+     - pass
+   * - SLVT share
+     - 4.99%
+   * - virus / sustained standard-cell power
+     - 1.374 (estimate)
+   * - drop at clock cells
+     - 3.66% on VDD and 3.63% on VSS against 1.6%, 1,764 clock-cell rails over
+
+``runs/route_markers_run14.png`` is the GDS drawn without M7 to M9, with the router's markers in
+red: they lie over all the standard-cell areas, densest in the crossbar and the connection tables.
