@@ -16,14 +16,16 @@ connection tables yellow, read sequencer pink, crossbar and egress registers red
 APB teal, and cells whose names synthesis flattened grey. The twelve macros (dark) stand in three
 columns of four. It is drawn by `scripts/placement_image.py`.
 
-**The block is not signed off.** No routed database, GDS or full sign-off run exists yet. The
+**The block is not signed off.** The only routed database and GDS (run 14) stop after the
+detailed router's first iteration, and the whole sign-off run on them fails on routing, timing,
+IR drop and configuration items, each listed in `signoff/pending`. The
 RTL is frozen at commit 0394db2 (see Status). The table gives each target with the run behind its
 figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +55.6 ps at detailed placement (ideal clocks); -1.67 ps at global route (TNS -3.78 ps) | run 14, flow 894e1ff |
-| hold | met at FF, func and shift | -4.28 ps at global route (five endpoints, a scan link timed with the scan enable free) | run 14, flow 894e1ff |
+| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | -1.67 ps at global route (TNS -3.78 ps); -31.5 ps in sign-off on first-iteration routing (13 endpoints) | run 14, flow 894e1ff |
+| hold | met at FF, func and shift | -13.1 ps at FF in sign-off on first-iteration routing (115 scan-link endpoints, every mode); -4.28 ps at global route | run 14, flow 894e1ff |
 | bank clock lead (DR-11) | at least 60 ps at FF | 65.4 to 84.1 ps FF, 125.1 to 164.6 ps SS, SRAM input hold +50.9 ps FF | run 14, flow 894e1ff |
 | port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | slow: ingress +25.4 to +49.4 ps, egress -30.0 to +37.6 ps, status +39.5 to +41.2 ps; fast within 27 ps (clock-tree stage) | run 14, make clock-report |
 | synthesized cells | about 50,000 (ceiling 150,000) | 54,260 | run 12 |
@@ -32,9 +34,9 @@ figure.
 | strobe to block at the pins | at most 8 cycles | 7, checked on every strobe | every bench run |
 | skew tolerance | 140 ns | 116.5 to 128 ns (91 to 100 addresses), a listed miss | plan; bench test=deskew |
 | utilization | 48% at the planned outline | 49.70% of a 137.484 x 178.470 um core | run 12, scripts/check_utilization |
-| SLVT share | at most 32% of cells | 4.99% | run 14 at global route, scripts/check_vt_share |
-| virus / sustained cell power | at least 1.3 | 1.374 at global route (estimate) | run 14, scripts/power_ratio |
-| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells | not measured | |
+| SLVT share | at most 32% of cells | 4.99% | run 14 final netlist, scripts/check_vt_share |
+| virus / sustained cell power | at least 1.3 | 1.374 (estimate) | run 14 final netlist, scripts/power_ratio |
+| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | 4.19% VDD, 3.94% VSS at virus power; 3.66% at the worst clock cell, before the grid work (estimate) | run 14, signoff ir and scripts/check_clock_cell_drop |
 | flat timing across levels | | not applicable: the block is one flat level, so there is no hierarchy to time flat | |
 | RTL coverage | 90% of lines and branches | 98.9% and 99.1% | signoff coverage, commit fbb64c5 (CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control; 29 of 30 without the extra bench `test=swap_long`, which a release does not count | signoff mutants, commit 82335b3 |
@@ -105,7 +107,8 @@ each, with their figure.
 
 The RTL is frozen at commit 0394db2: no file under `rtl/` has changed since. Run 12 took it from
 synthesis to global routing, run 13 repeated that with the macros on the routing tracks, and
-run 14 added the clock gates' delay stages and went on to detailed routing. The
+run 14 added the clock gates' delay stages and went on to a first-iteration detailed route,
+GDS and the whole sign-off run. The
 outline that 48% gives on it is a 137.484 x 178.470 um core (24,536.8 um2) in a 141.536 x
 183.997 um die (26,042.2 um2), from 11,803.8 um2 of cells and macros after the scan swap (the
 plan, floorplan section).
@@ -115,20 +118,29 @@ Closed: the specification, the RTL of every unit, the testbench (twelve runs and
 mutants caught and 20 of 20 in control logic), the constraints of the three modes, the flow through global routing with no overflow,
 scan chains that end on core flops (no shift-mode hold buffer on any chain end), early bank clocks
 with the slow-corner lead capped, and the bump feed points of the plan as `power.sources`. The own
-checks pass on the global-route netlist of run 14: scan shift through all 16 chains, the memory
-BIST, SLVT share and the power ratio; utilization passed on run 12's placed database, whose
-outline run 14 keeps.
+checks pass on run 14's final netlist: scan shift through all 16 chains, the memory BIST, SLVT
+share and the power ratio; utilization passed on run 12's placed database, whose outline run 14
+keeps. The drop at clock cells fails (3.66% against 1.6%).
 
 Open, and not signed off:
-- Detailed routing has not completed. Run 14's first iteration left 24,972 markers in 73
-  minutes, mostly on M2 and M3 (run 12: 34,631 with every macro pin off the grid), and its
-  second was on course for well over an hour. A first pass that stops after iteration 0
-  (`ROUTE_END_ITERATION=0`) is being routed to give a dirty but complete database for the whole
-  sign-off run. Until then there is no GDS, full sign-off run, routed timing or IR map of the
-  virus run, and the drop at clock cells (signoff/pending) is unmeasured. Run 16 moved a fifth
-  of the M2 wire to the upper layers at global route (more adjustment on M2 and M3) with timing
-  unchanged; whether that shortens detailed routing is not yet known. `make eco` (flow/eco.tcl) is written for
-  the last violations after routing but has not run yet.
+- Detailed routing has not completed. Run 14's first iteration leaves 24,972 markers in 73
+  minutes, mostly on M2 and M3, and its second was on course for well over an hour. The routed
+  database and GDS of run 14 stop after that first iteration (`ROUTE_END_ITERATION=0`), so
+  sign-off's lvs (1,470 shorts), drc, slew and the extracted timing on them reflect the
+  unfinished routing. Run 16 moved a fifth of the M2 wire to the upper layers at global route
+  (more adjustment on M2 and M3) with timing unchanged; whether that shortens detailed routing is
+  not yet known. `make eco` (flow/eco.tcl) has not run.
+- Static IR drop at virus power is 4.19% on VDD and 3.94% on VSS against 2.4%, worst at the bank
+  macros' supply pins (`runs/ir_map_run14.png`), and 3.66% at the worst clock cell against 1.6%.
+  This is the map before the grid work (design review DR-9). Sign-off's voltage files give the
+  cells' pins only, so the drop per grid layer is not known.
+- Configuration items that sign-off found: unread APB inputs and constant APB outputs with no
+  `[[allow]]` entry, and the APB bridge's crossings with no `[[crossing]]` entry. Three scan
+  inputs have no port buffer. The testbench fails on the synthesized netlist (every run) while it
+  passes on the final one; the cause has not been looked at.
+- Setup in sign-off misses by 31.5 ps on the APB address into the table read mux, a path three
+  cycles long by construction that has no exception (one would need a proof or an assertion).
+  Hold misses by 13.1 ps at FF on scan links.
 - The clock gates now get delay stages that bring their registers level with the free tree
   (run 14). Setup at global route went from -36.1 ps (run 13) to -1.67 ps. The ingress
   registers still clock up to 49.4 ps after the mean at the slow corner, against sign-off's
