@@ -171,6 +171,12 @@ netlist. Each miss is a row in signoff/pending.
      - markers in 13 rules on the 57 windows drawn, all from the unfinished routing
    * - ir
      - 4.19% on VDD and 3.94% on VSS at virus power, against 2.4%
+   * - routing
+     - markers in 35 of 39 items, from the unfinished routing
+   * - rtl
+     - the synthesized netlist differs from the RTL in 11 outputs and 1,458 registers' next
+       states; the APB bridge's state registers gain bits, which points at re-encoded state
+       machines (not yet examined)
 
 The IR map of this run (``runs/ir_map_run14.png``, VDD left, VSS right, blue at no drop and red
 at 2.4% and above, drawn by ``scripts/ir_map.py`` from sign-off's voltage files) shows the worst
