@@ -154,9 +154,10 @@ netlist. Each miss is a row in signoff/pending.
    * - lock, placement, size, design, grid, equiv, macros, bench, parasitics, corners, coverage, power, mutants
      - pass
    * - structure
-     - 20 unread inputs and 2 constant outputs (APB) not listed under ``[[allow]]``
+     - 20 unread inputs and 2 constant outputs not listed under ``[[allow]]`` (listed since, with
+       their reasons; ``--only structure,crossings`` then passes)
    * - crossings
-     - 96 crossings of the APB bridge with no ``[[crossing]]`` entry
+     - 96 crossings of the APB bridge with no ``[[crossing]]`` entry (listed since)
    * - lvs
      - 1,470 shorts traced in the GDS, from the unfinished routing
    * - electrical
