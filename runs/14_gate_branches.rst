@@ -143,8 +143,10 @@ Finish and sign-off
 
 The route stage stopped after iteration 0 (24,972 markers, the same count as the first try), and
 fill, the final report and the GDS followed. ``signoff run signoff/flexe_slice.toml -j 12
---record`` then ran every check on this dirty database, and the project's own checks ran on its
-netlist. Each miss is a row in signoff/pending.
+--record`` then ran every check on this dirty database in 48 minutes, and the project's own
+checks ran on its netlist. It ended ``SIGNOFF FAIL``: 17 checks passed and 11 failed. Each miss
+is a row in signoff/pending. The run's figures are in ``runs/signoff.csv``, which the sign-off
+command writes with ``--record``.
 
 .. list-table:: sign-off on run 14 (first-iteration routing)
    :header-rows: 1
@@ -174,6 +176,11 @@ netlist. Each miss is a row in signoff/pending.
      - 4.19% on VDD and 3.94% on VSS at virus power, against 2.4%
    * - routing
      - markers in 35 of 39 items, from the unfinished routing
+   * - clocks
+     - port-register skew 53.1 ps at SS against 44.45 ps, 15 of 1,629 port registers over
+       (status registers and the late end of the ingress band)
+   * - exceptions, constrained, sdc, goals
+     - pass
    * - rtl
      - the synthesized netlist differs from the RTL in 11 outputs and 1,458 registers' next
        states; the APB bridge's state registers gain bits, which points at re-encoded state
