@@ -17,8 +17,9 @@ APB teal, and cells whose names synthesis flattened grey. The twelve macros (dar
 columns of four. It is drawn by `scripts/placement_image.py`.
 
 **The block is not signed off.** The only routed database and GDS (run 14) stop after the
-detailed router's first iteration, and the whole sign-off run on them fails on routing, timing,
-IR drop and configuration items, each listed in `signoff/pending`. The
+detailed router's first iteration, and the whole sign-off run on them ended `SIGNOFF FAIL` (17
+checks passed, 11 failed on routing, timing, IR drop and configuration items), each miss listed
+in `signoff/pending`, its figures in `runs/signoff.csv`. The
 RTL is frozen at commit 0394db2 (see Status). The table gives each target with the run behind its
 figure.
 
@@ -27,7 +28,7 @@ figure.
 | core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | -1.67 ps at global route (TNS -3.78 ps); -31.5 ps in sign-off on first-iteration routing (13 endpoints) | run 14, flow 894e1ff |
 | hold | met at FF, func and shift | -13.1 ps at FF in sign-off on first-iteration routing (115 scan-link endpoints, every mode); -4.28 ps at global route | run 14, flow 894e1ff |
 | bank clock lead (DR-11) | at least 60 ps at FF | 65.4 to 84.1 ps FF, 125.1 to 164.6 ps SS, SRAM input hold +50.9 ps FF | run 14, flow 894e1ff |
-| port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | slow: ingress +25.4 to +49.4 ps, egress -30.0 to +37.6 ps, status +39.5 to +41.2 ps; fast within 27 ps (clock-tree stage) | run 14, make clock-report |
+| port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | 53.1 ps at SS in sign-off, 15 of 1,629 port registers over (status and ingress); at the clock-tree stage ingress +25.4 to +49.4 ps, egress -30.0 to +37.6 ps, status +39.5 to +41.2 ps | run 14, signoff clocks and make clock-report |
 | synthesized cells | about 50,000 (ceiling 150,000) | 54,260 | run 12 |
 | ingress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
 | egress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
