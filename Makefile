@@ -247,7 +247,10 @@ RESULTS   ?= $(CURDIR)/build/flow/results/asap7/flexe_slice/base
 CHECK_OUT ?= build/checks
 IR_DIR    ?= build/signoff/flexe_slice/ir
 
-# The flow rewrites its results when it reruns, so the checks read copies.
+# The flow rewrites its results when it reruns, so the checks read copies. The final database is
+# the ECO's unless SIGNOFF_VARIANT=base.
+SIGNOFF_VARIANT ?= eco
+FINAL_RESULTS := $(WORK_HOME)/results/asap7/flexe_slice/$(SIGNOFF_VARIANT)
 PLACED_ODB := $(CHECK_OUT)/db/3_place.odb
 FINAL_ODB  := $(CHECK_OUT)/db/6_final.odb
 NETLIST_BENCH := $(CHECK_OUT)/netlist_bench
@@ -265,7 +268,7 @@ $(PLACED_ODB): $(RESULTS)/3_place.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(FINAL_ODB): $(RESULTS)/6_final.odb
+$(FINAL_ODB): $(FINAL_RESULTS)/6_final.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -362,8 +365,8 @@ mbist-netlist-sim-selftest: $(PLACED_ODB)
 
 # IR drop at clock cells, from sign-off's voltage files of the routed database
 check-clock-cell-drop:
-	@test -f $(RESULTS)/6_final.odb \
-	  || { echo "check_clock_cell_drop: FAIL (no routed database $(RESULTS)/6_final.odb)"; exit 1; }
+	@test -f $(FINAL_RESULTS)/6_final.odb \
+	  || { echo "check_clock_cell_drop: FAIL (no routed database $(FINAL_RESULTS)/6_final.odb)"; exit 1; }
 	$(MAKE) --no-print-directory $(FINAL_ODB)
 	scripts/check_clock_cell_drop $(FINAL_ODB) $(IR_DIR)
 
@@ -401,9 +404,9 @@ ir-layers-selftest:
 # Rebuilds the level to GDS where its inputs changed, runs the sign-off command and then the
 # project's own checks, and fails if either failed. It takes hours, so it runs outside CI.
 .PHONY: signoff
-signoff: $(RESULTS)/6_final.gds
+signoff: $(FINAL_RESULTS)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory ir-layers || status=1; \
 	echo "sign-off: build/signoff/flexe_slice/report.json; own checks: $(CHECK_OUT)/"; \

@@ -43,6 +43,34 @@ repair_design
 source $::env(FLOW_DIR)/hold_cells.tcl
 repair_timing -setup -setup_margin 0 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# hold left by the repair
+# repair_timing -hold gives up on a few endpoints (RSZ-0064), such as a bank read register whose
+# macro is clocked ahead of it. Each such pin gets a delay cell of its own, where setup has room.
+set delay_cell [lindex [get_lib_cells */HB1xp67_ASAP7_75t_L] 0]
+set hold_fixes 0
+foreach scene {slow fast} {
+  # A search frees the path ends of the one before, so the names are taken first.
+  set hold_pins {}
+  foreach path_end [find_timing_paths -path_delay min -scenes $scene -group_path_count 100 -slack_max 0] {
+    set pin [get_property $path_end endpoint]
+    if {![get_property $pin is_port]} {
+      lappend hold_pins [get_full_name $pin]
+    }
+  }
+  foreach name $hold_pins {
+    set setup_ends [find_timing_paths -path_delay max -to [get_pins $name] -scenes slow]
+    set setup_slack [expr {[llength $setup_ends] ? [get_property [lindex $setup_ends 0] slack] : -1e9}]
+    if {$setup_slack < 80} {
+      utl::warn FLW 702 "ECO: $name misses hold, with $setup_slack ps of setup."
+      continue
+    }
+    insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $name] \
+      -buffer_name eco_hold_$hold_fixes -net_name eco_hold_net_$hold_fixes
+    incr hold_fixes
+  }
+}
+utl::info FLW 703 "ECO: $hold_fixes delay cells ahead of hold endpoints."
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Cells that the repair left alone are locked while the new and resized ones are legalized, so
