@@ -31,3 +31,5 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 17,detailed route (iteration 1),,,,,2657,,0394db2 RTL; flow 61c1417,111 min; stopped at 60% of iteration 2 with 2167; no database written
 19,detailed route (iteration 0),,,,,19637,,0394db2 RTL; flow bbd6498,62 min at 8 threads alone; M2 eolKeepOut 5106 and shorts 1237 (run 17: 5145 and 1256)
 19,sign-off (iteration-0 routing),-32.5,-208.6,-6.81,,223,9829,0394db2 RTL; flow bbd6498,SIGNOFF FAIL: 20 passed; rtl and clocks fail only on pending rows to remove; IR 3.31% VDD; 1071 LVS shorts; 121 slew pins at SS
+20,detailed route,-46.45,-255.8,,,0,13360,0394db2 RTL; flow bbd6498,run 19's global route routed to the end at 12 threads: 3 h 19 min; iterations 0 to 4 left 19637 / 2535 / 1954 / 29 / 2 markers and 0 after the stubborn-tile pass; 534979 um of wire; slack from the flow's final report
+20,sign-off (routed; incomplete),-46.4,-255.8,-6.05,,0,,0394db2 RTL; flow bbd6498,figures read from the log: the build folder was lost before the report was written and clocks and antenna had not reported; lvs and routing clean; 143 slew pins at SS; IR 3.31% VDD; ECO trial stopped in its detailed route

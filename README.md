@@ -16,18 +16,17 @@ connection tables yellow, read sequencer pink, crossbar and egress registers red
 APB teal, and cells whose names synthesis flattened grey. The twelve macros (dark) stand in three
 columns of four. It is drawn by `scripts/placement_image.py`.
 
-**The block is not signed off.** The latest routed database and GDS (run 19, the flow of today)
-stop after the detailed router's first iteration, and the whole sign-off run on them ended
-`SIGNOFF FAIL`: 20 checks passed, and the misses (routing, lvs, drc, slew, one capacitance pin,
-setup by 32.5 ps, hold by 6.8 ps and IR drop) are listed in `signoff/pending`, its figures in
-`runs/signoff.csv`. No run has yet routed to the end: run 17 was stopped in the router's third
-iteration. The RTL is frozen at commit 0394db2 (see Status). The table gives each
-target with the run behind its figure.
+**The block is not signed off.** Run 20 routed the frozen design to the end (no router marker
+left), filled it and streamed the GDS, and its sign-off run left lvs, routing and drc clean. The
+misses it read (setup by 46.4 ps, hold by 6.05 ps, 143 slew pins, one capacitance pin and IR
+drop) stand in `signoff/pending`. The ECO stage that repairs the timing misses on the routed
+database has not yet finished a run. The RTL is frozen at commit 0394db2 (see Status). The table
+gives each target with the run behind its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | met at global route; -32.5 ps in sign-off on first-iteration routing (27 endpoints, TNS -208.6 ps) | run 19, flow bbd6498 |
-| hold | met at FF, func and shift | -6.8 ps at FF in sign-off on first-iteration routing (23 scan-link endpoints, every mode), -1.4 ps at SS on one bank read register | run 19, flow bbd6498 |
+| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | met at global route (+0.16 ps); -46.4 ps in sign-off on the routed wires (12 endpoints, TNS -255.8 ps), before the ECO | run 20, flow bbd6498 |
+| hold | met at FF, func and shift | -6.05 ps at FF in sign-off on the routed wires (22 scan-link endpoints, every mode), -1.8 ps at SS on one bank read register, before the ECO | run 20, flow bbd6498 |
 | bank clock lead (DR-11) | at least 60 ps at FF | 64.9 to 77.9 ps FF, 131.1 to 152.8 ps SS, SRAM input hold +42.6 ps FF | run 19, flow bbd6498 |
 | port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | sign-off's clocks check passes; -16.7 to +24.0 ps at SS and -10.5 to +17.7 ps at FF at the clock-tree stage | run 19, signoff clocks and make clock-report |
 | synthesized cells | about 50,000 (ceiling 150,000) | 54,260 | run 12 |
@@ -64,9 +63,9 @@ Other targets: `make bench` (the twelve testbench runs in Verilator), the stages
 router after its first iteration, for a dirty but complete database), `make clock-report` (insertion, skew, bank leads and the
 port registers against the mean), `make power-sources` (the bump feed points for the sign-off
 configuration), and the own checks below. `make signoff` rebuilds the level to GDS where its
-inputs changed, runs `signoff run signoff/flexe_slice.toml`, then `make checks` and `make
-ir-layers`, and prints
-where the results are. It takes hours and runs outside CI. Every stage is keyed on the content of
+inputs changed, the ECO included, runs `signoff run signoff/flexe_slice.toml -D variant=eco` on
+the ECO's database, then `make checks` and `make ir-layers`, and prints where the results are
+(`SIGNOFF_VARIANT=base` signs off the routed database without the ECO). It takes hours and runs outside CI. Every stage is keyed on the content of
 its inputs and the settings on make's command line, NUM_CORES included, and writes to `build/`,
 which is never committed.
 
@@ -119,7 +118,7 @@ die and core area, so it stays when synthesis settings change the cell area.
 
 Closed: the specification, the RTL of every unit, the testbench (twelve runs and the extra run
 `test=swap_long`, all passing on the RTL, with 98.9% line and 99.1% branch coverage, 30 of 30
-mutants caught and 20 of 20 in control logic), the constraints of the three modes, the flow through global routing with no overflow,
+mutants caught and 20 of 20 in control logic), the constraints of the three modes, the flow through global routing with no overflow and detailed routing with no marker left (run 20),
 scan chains that end on core flops (no shift-mode hold buffer on any chain end), early bank clocks
 with the slow-corner lead capped, and the bump feed points of the plan as `power.sources`. The own
 checks pass on run 19's final netlist: scan shift through all 16 chains, the memory BIST, SLVT
@@ -145,18 +144,14 @@ Changed since run 14's sign-off run, each for one of its misses (run 19 carries 
   room.
 
 Open, and not signed off:
-- Detailed routing has not yet completed in any run. Run 17 routes run 14's netlist with the
-  router's full iterations: 20,230 markers after the first iteration (86 minutes), 2,657 after
-  the second (111 minutes) and 2,167 at 60% of the third, where it was stopped with no database
-  written (`runs/17_full_route.rst`). A full route needs a session of its own from its start. A
-  routed database of the full length, the ECO stage (`make eco`, never run) and sign-off's lvs,
-  drc, routing, slew and extracted timing on it are still to come.
-- Run 19's sign-off run (`runs/19_second_pass_to_global_route.rst`): setup -32.5 ps at SS on the
-  read sequencer, hold -6.8 ps at FF on scan links and -1.4 ps at SS on a bank 7 read register
-  38 um from its macro on a late leaf (the repair did not buffer the macro's output net,
-  RSZ-0064), 121 slew pins and one capacitance pin, all on first-iteration wires, with the ECO
-  stage not run. The RTL-to-netlist check, gate-level simulation, port buffers and the
-  port-register window now pass.
+- Run 20 routed run 19's global route to the end in 3 h 19 min at 12 threads, with no marker
+  left (`runs/20_full_route.rst`). Its sign-off run read setup -46.4 ps at SS (APB address into
+  the table read mux), hold -6.05 ps at FF on scan links and -1.8 ps at SS on a bank 7 read
+  register, 143 slew pins and one capacitance pin. The build folder was lost before that run
+  wrote its report, and its clocks and antenna checks had not reported. The ECO stage
+  (`make eco`) repaired all of these in a trial on run 20's database (setup +0.48 ps, hold
+  +6.0 ps with 164 hold buffers), but its detailed route works over the whole die and was
+  stopped after 25 minutes, so no ECO database exists yet.
 - Static IR drop at virus power is over the limit: run 19 reads 3.31% on VDD and 3.17% on VSS
   against 2.4%, worst at the bank macros' M4 supply pins, and 2.89% at the worst clock cell
   against 1.6% (`runs/ir_map_run19.png`). This is the map before the grid work (design review
