@@ -33,3 +33,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 19,sign-off (iteration-0 routing),-32.5,-208.6,-6.81,,223,9829,0394db2 RTL; flow bbd6498,SIGNOFF FAIL: 20 passed; rtl and clocks fail only on pending rows to remove; IR 3.31% VDD; 1071 LVS shorts; 121 slew pins at SS
 20,detailed route,-46.45,-255.8,,,0,13360,0394db2 RTL; flow bbd6498,run 19's global route routed to the end at 12 threads: 3 h 19 min; iterations 0 to 4 left 19637 / 2535 / 1954 / 29 / 2 markers and 0 after the stubborn-tile pass; 534979 um of wire; slack from the flow's final report
 20,sign-off (routed; incomplete),-46.4,-255.8,-6.05,,0,,0394db2 RTL; flow bbd6498,figures read from the log: the build folder was lost before the report was written and clocks and antenna had not reported; lvs and routing clean; 143 slew pins at SS; IR 3.31% VDD; ECO trial stopped in its detailed route
+22,global route (trial),11.34,0,,0,,13588,0394db2 RTL; flow bbd6498 with SETUP_SLACK_MARGIN=50 HOLD_SLACK_MARGIN=12 SLEW_MARGIN=20 CAP_MARGIN=5 (trial),run 21's clock-tree database; 60 setup buffers and 260 resized; 791 hold buffers; 51 slew pins in the stage's report; not routed
