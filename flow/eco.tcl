@@ -1,8 +1,7 @@
 # ECO on the routed database
 
-# Slew, setup and hold left after detailed routing are repaired against extracted parasitics. Only
-# the nets whose pins were added, resized or moved lose their wires and are routed again, so the
-# rest of the routing stays as it was.
+# Slew, setup and hold left after detailed routing are repaired against extracted parasitics, and
+# the block is then routed again from its global-route guides.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
 set_dont_use $::env(DONT_USE_CELLS)
@@ -41,7 +40,8 @@ global_route -start_incremental
 
 repair_design
 source $::env(FLOW_DIR)/hold_cells.tcl
-repair_timing -setup -setup_margin 0 -verbose
+# A new detailed route moves setup by a few picoseconds either way, so the repair keeps a margin.
+repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # hold left by the repair
@@ -106,13 +106,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
-dict for {name net} $touched {
+utl::info FLW 701 "ECO: [dict size $touched] nets changed."
+
+# With the old wires kept around the changed nets, the detailed router's first iteration stood at
+# 877,005 markers at 30% of the die (run 21). Every signal and clock wire is removed instead, and
+# the whole block is routed again from its guides.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-utl::info FLW 701 "ECO: [dict size $touched] nets to route again."
+utl::info FLW 704 "ECO: wires of $rerouted nets removed."
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -droute_end_iter 64 -verbose 1

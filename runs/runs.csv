@@ -34,3 +34,7 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 20,detailed route,-46.45,-255.8,,,0,13360,0394db2 RTL; flow bbd6498,run 19's global route routed to the end at 12 threads: 3 h 19 min; iterations 0 to 4 left 19637 / 2535 / 1954 / 29 / 2 markers and 0 after the stubborn-tile pass; 534979 um of wire; slack from the flow's final report
 20,sign-off (routed; incomplete),-46.4,-255.8,-6.05,,0,,0394db2 RTL; flow bbd6498,figures read from the log: the build folder was lost before the report was written and clocks and antenna had not reported; lvs and routing clean; 143 slew pins at SS; IR 3.31% VDD; ECO trial stopped in its detailed route
 22,global route (trial),11.34,0,,0,,13588,0394db2 RTL; flow bbd6498 with SETUP_SLACK_MARGIN=50 HOLD_SLACK_MARGIN=12 SLEW_MARGIN=20 CAP_MARGIN=5 (trial),run 21's clock-tree database; 60 setup buffers and 260 resized; 791 hold buffers; 51 slew pins in the stage's report; not routed
+21,global route,0.89,0,-21.04,0,,13360,0394db2 RTL; flow bbd6498,rebuild of run 19 from the repository at 8 threads; 4694 hold buffers at the clock tree and 18 at global route as in run 19; the one bank 7 hold miss left (RSZ-0064)
+21,detailed route,-46.45,-255.8,,,0,13360,0394db2 RTL; flow bbd6498,1 h 26 min at 12 threads; markers by iteration equal to run 20's; 534979 um of wire and 707574 vias as in run 20
+21,sign-off (routed),-46.4,-255.8,-6.05,,0,9829,0394db2 RTL; flow bbd6498,SIGNOFF OPEN: 25 passed; ir and slack and electrical open on pending rows; 143 slew pins at SS; IR 3.31% VDD; own checks pass but the drop at clock cells (2.89%)
+21,ECO (first try),,,,,,,0394db2 RTL; flow 7763356,setup repaired to zero and hold to +6.0 ps with 164 hold buffers; 372 changed nets rerouted among the old wires: 877005 markers at 30% of the router's first iteration; stopped

@@ -10,34 +10,35 @@ register port, full scan and a memory BIST. The chip carries eight of these slic
 
 ![flexe_slice layout](runs/flexe_slice_layout.png)
 
-The picture is the globally routed block of run 19 (141.5 x 184.0 um), cells coloured by unit:
+The picture is the routed block of run 21 (141.5 x 184.0 um), cells coloured by unit:
 ingress lanes blue, overhead monitors orange, bank registers and flags green, aligner purple,
 connection tables yellow, read sequencer pink, crossbar and egress registers red, registers and
 APB teal, and cells whose names synthesis flattened grey. The twelve macros (dark) stand in three
 columns of four. It is drawn by `scripts/placement_image.py`.
 
-**The block is not signed off.** Run 20 routed the frozen design to the end (no router marker
-left), filled it and streamed the GDS, and its sign-off run left lvs, routing and drc clean. The
-misses it read (setup by 46.4 ps, hold by 6.05 ps, 143 slew pins, one capacitance pin and IR
-drop) stand in `signoff/pending`. The ECO stage that repairs the timing misses on the routed
-database has not yet finished a run. The RTL is frozen at commit 0394db2 (see Status). The table
-gives each target with the run behind its figure.
+**The block is not signed off.** Runs 20 and 21 routed the frozen design to the end (no router
+marker left), filled it and streamed the GDS. Run 21's whole sign-off run on that database ended
+`SIGNOFF OPEN`: 25 checks passed, lvs, routing and drc among them, and ir, slack and electrical
+are open on the rows of `signoff/pending` (setup by 46.4 ps, hold by 6.05 ps, 143 slew pins, one
+capacitance pin and IR drop). Its figures are in `runs/signoff.csv`. The ECO stage, which
+repairs the timing misses on the routed database, has not yet finished a run. The RTL is frozen
+at commit 0394db2 (see Status). The table gives each target with the run behind its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | met at global route (+0.16 ps); -46.4 ps in sign-off on the routed wires (12 endpoints, TNS -255.8 ps), before the ECO | run 20, flow bbd6498 |
-| hold | met at FF, func and shift | -6.05 ps at FF in sign-off on the routed wires (22 scan-link endpoints, every mode), -1.8 ps at SS on one bank read register, before the ECO | run 20, flow bbd6498 |
+| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | met at global route (+0.89 ps); -46.4 ps in sign-off on the routed wires (12 endpoints, TNS -255.8 ps), before the ECO | run 21, flow bbd6498 |
+| hold | met at FF, func and shift | -6.05 ps at FF in sign-off on the routed wires (22 scan-link endpoints, every mode), -1.8 ps at SS on one bank read register, before the ECO | run 21, flow bbd6498 |
 | bank clock lead (DR-11) | at least 60 ps at FF | 64.9 to 77.9 ps FF, 131.1 to 152.8 ps SS, SRAM input hold +42.6 ps FF | run 19, flow bbd6498 |
-| port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | sign-off's clocks check passes; -16.7 to +24.0 ps at SS and -10.5 to +17.7 ps at FF at the clock-tree stage | run 19, signoff clocks and make clock-report |
+| port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | sign-off's clocks check passes on the routed wires (worst 36.7 ps at SS); -16.7 to +24.0 ps at SS and -10.5 to +17.7 ps at FF at the clock-tree stage | run 21 signoff clocks; run 19 make clock-report |
 | synthesized cells | about 50,000 (ceiling 150,000) | 54,260 | run 12 |
 | ingress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
 | egress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
 | strobe to block at the pins | at most 8 cycles | 7, checked on every strobe | every bench run |
 | skew tolerance | 140 ns | 116.5 to 128 ns (91 to 100 addresses), a listed miss | plan; bench test=deskew |
-| utilization | 48% at the planned outline | 49.70% of a 137.484 x 178.470 um core | run 12, scripts/check_utilization |
-| SLVT share | at most 32% of cells | 5.87% | run 19 final netlist, scripts/check_vt_share |
-| virus / sustained cell power | at least 1.3 | 1.371 (estimate) | run 19 final netlist, scripts/power_ratio |
-| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | 3.31% VDD, 3.17% VSS at virus power; 2.89% at the worst clock cell, before the grid work (estimate; run 14 with the feed at each bump's centre read 4.19% and 3.66%) | run 19, signoff ir and scripts/check_clock_cell_drop |
+| utilization | 48% at the planned outline | 49.75% of a 137.484 x 178.470 um core (49.70% at run 12, where the outline was fixed) | run 21, scripts/check_utilization |
+| SLVT share | at most 32% of cells | 5.87% | run 21 final netlist, scripts/check_vt_share |
+| virus / sustained cell power | at least 1.3 | 1.371 (estimate) | run 21 final netlist, scripts/power_ratio |
+| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | 3.31% VDD, 3.17% VSS at virus power; 2.89% at the worst clock cell, before the grid work (estimate; run 14 with the feed at each bump's centre read 4.19% and 3.66%) | run 21 (as run 19), signoff ir and scripts/check_clock_cell_drop |
 | flat timing across levels | | not applicable: the block is one flat level, so there is no hierarchy to time flat | |
 | RTL coverage | 90% of lines and branches | 98.9% and 99.1% | signoff coverage, commit fbb64c5 (CI) |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control; 29 of 30 without the extra bench `test=swap_long`, which a release does not count | signoff mutants, commit 82335b3 |
@@ -121,7 +122,7 @@ Closed: the specification, the RTL of every unit, the testbench (twelve runs and
 mutants caught and 20 of 20 in control logic), the constraints of the three modes, the flow through global routing with no overflow and detailed routing with no marker left (run 20),
 scan chains that end on core flops (no shift-mode hold buffer on any chain end), early bank clocks
 with the slow-corner lead capped, and the bump feed points of the plan as `power.sources`. The own
-checks pass on run 19's final netlist: scan shift through all 16 chains, the memory BIST, SLVT
+checks pass on run 21's final netlist: scan shift through all 16 chains, the memory BIST, SLVT
 share, the power ratio, utilization and the four-state simulation. The drop at clock cells
 fails (2.89% against 1.6%, 437 clock-cell rails over).
 
@@ -144,14 +145,17 @@ Changed since run 14's sign-off run, each for one of its misses (run 19 carries 
   room.
 
 Open, and not signed off:
-- Run 20 routed run 19's global route to the end in 3 h 19 min at 12 threads, with no marker
-  left (`runs/20_full_route.rst`). Its sign-off run read setup -46.4 ps at SS (APB address into
-  the table read mux), hold -6.05 ps at FF on scan links and -1.8 ps at SS on a bank 7 read
-  register, 143 slew pins and one capacitance pin. The build folder was lost before that run
-  wrote its report, and its clocks and antenna checks had not reported. The ECO stage
-  (`make eco`) repaired all of these in a trial on run 20's database (setup +0.48 ps, hold
-  +6.0 ps with 164 hold buffers), but its detailed route works over the whole die and was
-  stopped after 25 minutes, so no ECO database exists yet.
+- Run 20 routed run 19's global route to the end, and run 21 rebuilt the same database from
+  the repository, marker for marker, in 1 h 26 min of detailed routing at 12 threads
+  (`runs/21_rebuild_and_signoff.rst`). Its sign-off run reads setup -46.4 ps at SS (APB address
+  into the table read mux), hold -6.05 ps at FF on scan links and -1.8 ps at SS on a bank 7
+  read register, 143 slew pins on a few long nets and one capacitance pin. The ECO stage
+  (`make eco`) repairs all of these on the extracted wires (setup +10.2 ps with its 10 ps margin,
+  hold +6.0 ps with 164 hold buffers). Rerouting only the changed nets among the old wires left
+  877,005 router markers at 30% of the first iteration, so the stage now routes the whole block
+  again from its guides. No ECO database has yet been signed off.
+- Repair margins at global route (trial 22, `runs/22_global_route_margins.rst`) end at +11.34 ps,
+  since the hold buffers take back most of a 50 ps setup margin, so they are not in the flow.
 - Static IR drop at virus power is over the limit: run 19 reads 3.31% on VDD and 3.17% on VSS
   against 2.4%, worst at the bank macros' M4 supply pins, and 2.89% at the worst clock cell
   against 1.6% (`runs/ir_map_run19.png`). This is the map before the grid work (design review
