@@ -56,11 +56,11 @@ thread counts here.
    [INFO DRT-0267] cpu time = 35:31:42, elapsed time = 03:12:20, memory = 25175.45 (MB), peak = 29573.24 (MB)
 
 The markers went in the fourth iteration (1,954 to 29), after three long ones. Run 17 was
-stopped in the third and so never showed that. Routing now fits in a session with time left
-for finishing and sign-off, if it starts at the beginning.
+stopped in the third and so never showed that.
 
 The flow's final report reads -46.45 ps of setup (TNS -255.8 ps) on the routed wires, against
-the repaired +0.16 ps at global route. Cell area stays 13,360 um2, 54% of the core.
+the repaired +0.89 ps at global route (run 21's report of the same database). Cell area
+stays 13,360 um2, 54% of the core.
 
 Sign-off run
 ------------

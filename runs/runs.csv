@@ -37,4 +37,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 21,global route,0.89,0,-21.04,0,,13360,0394db2 RTL; flow bbd6498,rebuild of run 19 from the repository at 8 threads; 4694 hold buffers at the clock tree and 18 at global route as in run 19; the one bank 7 hold miss left (RSZ-0064)
 21,detailed route,-46.45,-255.8,,,0,13360,0394db2 RTL; flow bbd6498,1 h 26 min at 12 threads; markers by iteration equal to run 20's; 534979 um of wire and 707574 vias as in run 20
 21,sign-off (routed),-46.4,-255.8,-6.05,,0,9829,0394db2 RTL; flow bbd6498,SIGNOFF OPEN: 25 passed; ir and slack and electrical open on pending rows; 143 slew pins at SS; IR 3.31% VDD; own checks pass but the drop at clock cells (2.89%)
-21,ECO (first try),,,,,,,0394db2 RTL; flow 7763356,setup repaired to zero and hold to +6.0 ps with 164 hold buffers; 372 changed nets rerouted among the old wires: 877005 markers at 30% of the router's first iteration; stopped
+21,ECO (first try),,,,,,,0394db2 RTL; flow 7505573,setup repaired to zero and hold to +6.0 ps with 164 hold buffers; 372 changed nets rerouted among the old wires: 877005 markers at 30% of the router's first iteration; stopped
