@@ -90,8 +90,60 @@ ECO
 
 The first ECO run on this database repaired slew on 11 nets with 7 buffers, setup to zero
 with 9 resized cells and hold with 164 hold buffers, and removed the wires of the 372 nets it
-changed. The detailed router's first iteration then reported no marker at 20% of the
-die and 877,005 at 30%, with the old wires of every other net still in place, and the run was
-stopped. ``flow/eco.tcl`` now removes every signal and clock wire after the repair and routes
-the whole block again from its guides, and its setup repair keeps 10 ps of margin for the
-change that a new route brings.
+changed. The detailed router's first iteration then reported no marker at 20% of the die and
+877,005 at 30%, with the old wires of every other net still in place, and the run was stopped.
+``flow/eco.tcl`` now removes every signal and clock wire after the repair and routes the whole
+block again from its guides, and its setup repair keeps 10 ps of margin for the change that a
+new route brings.
+
+The second run (``flow/eco.tcl`` of commit f5e1680, at 9 threads beside the sign-off run)
+repaired 13 setup endpoints to the margin with 14 resized cells, added the same 164 hold
+buffers and 7 slew buffers, and needed no delay cell after the hold repair. It removed the
+wires of 65,019 nets and routed them again in 2 h 4 min, with no marker left:
+
+.. code-block:: text
+
+   [INFO FLW-0701] ECO: 382 nets changed.
+   [INFO FLW-0704] ECO: wires of 65019 nets removed.
+   iterations 0 to 4: 19,676 / 2,639 / 1,852 / 46 / 1 markers, then 0 after the stubborn tiles
+   Total wire length = 534590 um.
+   worst slack max 6.37
+   worst slack min -9.72
+
+The new route keeps setup met (+6.37 ps in the ECO's own extracted timing, 3.6 ps of the 10 ps
+margin used), but one scan link now misses hold: ``g_bank[4].u_deskew_bank.read_data[27]`` at
+its SI pin, -9.72 ps at FF. The stage repairs hold before it routes, so it cannot see a miss
+that the new wires make. A second round with a delay cell on that pin, which costs another
+whole route, is the next step.
+
+``signoff run signoff/flexe_slice.toml -D variant=eco -j 15 --only slack,electrical,clocks,lvs
+--out build/signoff_eco_partial`` on the ECO's database and GDS, which is no sign-off run, gives
+the figures below. Its clocks check, which took 57 minutes in the whole run, had not reported
+when this record was written, and the run was left to end with the session.
+
+.. list-table:: routed database against the ECO's (sign-off, SS setup and the worst hold)
+   :header-rows: 1
+
+   * - item
+     - run 21 routed
+     - run 21 after the ECO
+   * - setup, every mode
+     - -46.4 ps at SS, 12 endpoints
+     - met at every corner; the pending row reads "nothing fails"
+   * - hold
+     - -6.05 ps at FF (22), -1.08 ps at TT (3), -1.8 ps at SS (1)
+     - -9.72 ps at FF on one scan link (``u_read_sequencer.lane_instance_select[58]`` into
+       ``g_bank[4].u_deskew_bank.read_data[27]`` SI), met at TT and SS; every mode
+   * - slew
+     - 143 pins at SS, 109 at TT, 119 at FF
+     - 3 pins at SS (worst 333.0 ps at the ENA pin of bank 8's flag clock gate), none at TT or FF
+   * - capacitance
+     - ``_85881_/Y`` 23.37 to 23.48 fF at every corner
+     - ``_85881_/Y`` 23.06 fF at FF only (at most 23.04 fF)
+   * - lvs
+     - pass
+     - fails: 10 wires, vias or pins of the database are missing from the GDS, all on M2
+
+The GDS fault is new with the ECO's route and has not been traced: the base database's GDS,
+streamed by the same steps, passes. The pending list still describes the routed database, the
+configuration's default variant, because the ECO's database has had no whole sign-off run.

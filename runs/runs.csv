@@ -38,3 +38,5 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 21,detailed route,-46.45,-255.8,,,0,13360,0394db2 RTL; flow bbd6498,1 h 26 min at 12 threads; markers by iteration equal to run 20's; 534979 um of wire and 707574 vias as in run 20
 21,sign-off (routed),-46.4,-255.8,-6.05,,0,9829,0394db2 RTL; flow bbd6498,SIGNOFF OPEN: 25 passed; ir and slack and electrical open on pending rows; 143 slew pins at SS; IR 3.31% VDD; own checks pass but the drop at clock cells (2.89%)
 21,ECO (first try),,,,,,,0394db2 RTL; flow 7505573,setup repaired to zero and hold to +6.0 ps with 164 hold buffers; 372 changed nets rerouted among the old wires: 877005 markers at 30% of the router's first iteration; stopped
+21,ECO,6.37,0,-9.72,,0,,0394db2 RTL; flow f5e1680,every wire removed and routed again from the guides: 2 h 4 min at 9 threads with 0 markers; 164 hold buffers and 14 resized cells; the ECO's own extracted timing
+21,sign-off of the ECO (slack and electrical and lvs only),,,-9.72,,,,0394db2 RTL; flow f5e1680,setup met at every corner; one scan-link hold miss at FF; 3 slew pins at SS; one capacitance pin 0.02 fF over at FF; lvs fails on 10 M2 shapes missing from the GDS

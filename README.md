@@ -20,14 +20,14 @@ columns of four. It is drawn by `scripts/placement_image.py`.
 marker left), filled it and streamed the GDS. Run 21's whole sign-off run on that database ended
 `SIGNOFF OPEN`: 25 checks passed, lvs, routing and drc among them, and ir, slack and electrical
 are open on the rows of `signoff/pending` (setup by 46.4 ps, hold by 6.05 ps, 143 slew pins, one
-capacitance pin and IR drop). Its figures are in `runs/signoff.csv`. The ECO stage, which
-repairs the timing misses on the routed database, has not yet finished a run. The RTL is frozen
+capacitance pin and IR drop). Its figures are in `runs/signoff.csv`. The ECO stage repairs
+setup and all but one hold miss on that database (see Status), and has had no whole sign-off run. The RTL is frozen
 at commit 0394db2 (see Status). The table gives each target with the run behind its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | met at global route (+0.89 ps); -46.4 ps in sign-off on the routed wires (12 endpoints, TNS -255.8 ps), before the ECO | run 21, flow bbd6498 |
-| hold | met at FF, func and shift | -6.05 ps at FF in sign-off on the routed wires (22 scan-link endpoints, every mode), -1.8 ps at SS on one bank read register, before the ECO | run 21, flow bbd6498 |
+| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | met at global route (+0.89 ps); -46.4 ps in sign-off on the routed wires (12 endpoints, TNS -255.8 ps); met at every corner after the ECO (sign-off's slack check alone) | run 21, flow bbd6498; ECO f5e1680 |
+| hold | met at FF, func and shift | -6.05 ps at FF in sign-off on the routed wires (22 scan-link endpoints, every mode), -1.8 ps at SS on one bank read register; after the ECO -9.72 ps at FF on one scan link (sign-off's slack check alone) | run 21, flow bbd6498; ECO f5e1680 |
 | bank clock lead (DR-11) | at least 60 ps at FF | 64.9 to 77.9 ps FF, 131.1 to 152.8 ps SS, SRAM input hold +42.6 ps FF | run 19, flow bbd6498 |
 | port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | sign-off's clocks check passes on the routed wires (worst 36.7 ps at SS); -16.7 to +24.0 ps at SS and -10.5 to +17.7 ps at FF at the clock-tree stage | run 21 signoff clocks; run 19 make clock-report |
 | synthesized cells | about 50,000 (ceiling 150,000) | 54,260 | run 12 |
@@ -149,11 +149,15 @@ Open, and not signed off:
   the repository, marker for marker, in 1 h 26 min of detailed routing at 12 threads
   (`runs/21_rebuild_and_signoff.rst`). Its sign-off run reads setup -46.4 ps at SS (APB address
   into the table read mux), hold -6.05 ps at FF on scan links and -1.8 ps at SS on a bank 7
-  read register, 143 slew pins on a few long nets and one capacitance pin. The ECO stage
-  (`make eco`) repairs all of these on the extracted wires (setup +10.2 ps with its 10 ps margin,
-  hold +6.0 ps with 164 hold buffers). Rerouting only the changed nets among the old wires left
-  877,005 router markers at 30% of the first iteration, so the stage now routes the whole block
-  again from its guides. No ECO database has yet been signed off.
+  read register, 143 slew pins on a few long nets and one capacitance pin.
+- The ECO stage (`make eco`) repairs these on the extracted wires and then routes the whole
+  block again from its guides, because rerouting only the changed nets among the old wires left
+  877,005 router markers at 30% of the first iteration. On run 21 it routed clean in 2 h 4 min.
+  Sign-off's slack, electrical and lvs checks alone on its database: setup met at every
+  corner, one scan link misses hold by 9.72 ps at FF, 3 slew pins at SS (worst 333 ps) and one
+  pin 0.02 fF over its capacitance limit at FF remain, and 10 M2 shapes of the database are
+  missing from its GDS. A second ECO round and the GDS fault are next, then a whole sign-off run
+  on the ECO's database.
 - Repair margins at global route (trial 22, `runs/22_global_route_margins.rst`) end at +11.34 ps,
   since the hold buffers take back most of a 50 ps setup margin, so they are not in the flow.
 - Static IR drop at virus power is over the limit: run 19 reads 3.31% on VDD and 3.17% on VSS
