@@ -21,8 +21,9 @@ marker left), filled it and streamed the GDS. Run 21's whole sign-off run on tha
 `SIGNOFF OPEN`: 25 checks passed, lvs, routing and drc among them, and ir, slack and electrical
 are open on the rows of `signoff/pending` (setup by 46.4 ps, hold by 6.05 ps, 143 slew pins, one
 capacitance pin and IR drop). Its figures are in `runs/signoff.csv`. The ECO stage repairs
-setup and all but one hold miss on that database (see Status), and has had no whole sign-off run. The RTL is frozen
-at commit 0394db2 (see Status). The table gives each target with the run behind its figure.
+setup and all but one hold miss on that database (see Status), and its database has had no
+whole sign-off run, so `signoff/pending` still describes the routed one. The RTL is frozen at
+commit 0394db2 (see Status). The table gives each target with the run behind its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
@@ -160,7 +161,7 @@ Open, and not signed off:
   on the ECO's database.
 - Repair margins at global route (trial 22, `runs/22_global_route_margins.rst`) end at +11.34 ps,
   since the hold buffers take back most of a 50 ps setup margin, so they are not in the flow.
-- Static IR drop at virus power is over the limit: run 19 reads 3.31% on VDD and 3.17% on VSS
+- Static IR drop at virus power is over the limit: runs 19 and 21 read 3.31% on VDD and 3.17% on VSS
   against 2.4%, worst at the bank macros' M4 supply pins, and 2.89% at the worst clock cell
   against 1.6% (`runs/ir_map_run19.png`). This is the map before the grid work (design review
   DR-9). By layer, the spread from the bumps across M9 takes 10.0 mV (1.4%) of the 20.3 mV at
