@@ -151,17 +151,31 @@ module read_sequencer #(
   wire [11:0]  lane_reads;
   wire [11:0]  lane_lost;
   wire [11:0]  lane_wins;
+  wire [143:0] bank_column;
+
+  // each bank's selects, one bit a lane
+  generate
+    for (b = 0; b < 12; b = b + 1) begin : g_column
+      for (j = 0; j < 12; j = j + 1) begin : g_lane_bit
+        assign bank_column[12*b+j] = lane_bank_select[12*j+b];
+      end
+    end
+  endgenerate
 
   generate
     for (j = 0; j < 12; j = j + 1) begin : g_lane
       wire [6:0] selected_base;
       wire [6:0] sum;
 
+      // A lane's request for a bank is lost to any lower lane that selects the same bank. Each
+      // is the OR of the lower lanes' selects as one reduction, so its depth grows with the log
+      // of the lane count; a chain through the lanes was eleven gates deep and missed setup into
+      // stage2_conflict at the slow corner.
       for (b = 0; b < 12; b = b + 1) begin : g_request
         if (j == 0) begin : g_first
           assign lower_request[12*j+b] = 1'b0;
         end else begin : g_next
-          assign lower_request[12*j+b] = lower_request[12*(j-1)+b] | lane_bank_select[12*(j-1)+b];
+          assign lower_request[12*j+b] = |(bank_column[12*b +: j]);
         end
       end
 
