@@ -75,8 +75,11 @@ export SCAN_CHAINS           = 16
 # much margin. Every scan link is a QN to SI path of about 30 ps, so a wider margin puts most of
 # the 11,000 links under repair.
 export HOLD_SLACK_MARGIN      = 6
-# Routed wires still read slower than the calibrated estimate on the high-fanout select nets.
-export SETUP_SLACK_MARGIN     = 10
+# Routed wires still read slower than the calibrated estimate on the high-fanout select nets: run
+# 23's worst path was -17.9 ps at global route and -39.7 ps at sign-off. The margin covers that
+# difference, and keeps hold repair off paths with less setup room than that (run 23 put a 142 ps
+# delay cell on the position select into lane_bank_select, which then missed by 18 ps routed).
+export SETUP_SLACK_MARGIN     = 20
 export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(FLOW_DIR)/pre_cts.tcl
