@@ -461,10 +461,12 @@ ir-trial:
 # full sign-off
 # Rebuilds the level to GDS where its inputs changed, runs the sign-off command and then the
 # project's own checks, and fails if either failed. It takes hours, so it runs outside CI.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves the main figures.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: $(FINAL_RESULTS)/6_final.gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -D variant=$(SIGNOFF_VARIANT) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	$(MAKE) --no-print-directory ir-layers || status=1; \
 	echo "sign-off: build/signoff/flexe_slice/report.json; own checks: $(CHECK_OUT)/"; \

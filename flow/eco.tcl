@@ -145,7 +145,21 @@ proc route_changes {round before} {
       lappend locked $inst
     }
   }
+  # New and moved cells keep a free site to each side. Run 23's ECO placed delay cells against
+  # scan flops, whose SE pins then had no access point left (DRT-1231) in the router's second
+  # iteration, and rerouting the nets of every abutting cell did not bring it back.
+  set padded {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isFiller]} {
+      dpl::set_padding_inst $inst 1 1
+      lappend padded $inst
+    }
+  }
+  utl::info FLW 707 "ECO round $round: [llength $padded] new or changed cells legalized with a free site each side."
   detailed_placement
+  foreach inst $padded {
+    dpl::set_padding_inst $inst 0 0
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -165,7 +179,59 @@ proc route_changes {round before} {
   utl::info FLW 701 "ECO round $round: $changed nets changed."
 
   global_route -end_incremental
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  route_with_access_retry $round
+}
+
+# A pin that loses its access point stops the router (DRT-1231), which names it in the log. The
+# nets of that pin's cell lose their wires too, and the route is run again, twice at most; a stop
+# that names no pin fails the stage.
+proc access_failures {text} {
+  set block [ord::get_db_block]
+  set insts {}
+  foreach {line name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    set inst_name [string range $name 0 [expr {[string last / $name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {"\\" ""} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "ECO: DRT-1231 names $name, which is not in the block"
+    }
+    lappend insts $inst
+  }
+  return $insts
+}
+
+proc route_with_access_retry {round} {
+  set log [file join $::env(LOG_DIR) 7_eco.log]
+  for {set try 1} {1} {incr try} {
+    set seen [expr {[file exists $log] ? [file size $log] : 0}]
+    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
+      -droute_end_iter 64 -verbose 1} message]} {
+      return
+    }
+    if {$try > 2 || ![string match *DRT-1231* $message] || ![file exists $log]} {
+      error $message
+    }
+    set handle [open $log]
+    seek $handle $seen
+    set insts [access_failures [read $handle]]
+    close $handle
+    if {![llength $insts]} {
+      error $message
+    }
+    set nets 0
+    foreach inst $insts {
+      foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr nets
+        }
+      }
+    }
+    utl::warn FLW 708 "ECO round $round: no access point on pins of [llength $insts] cells; $nets of their nets routed again."
+  }
 }
 
 extracted_timing
