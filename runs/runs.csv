@@ -44,3 +44,9 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 23,detailed route,-62.19,-429.9,,,0,13482,0394db2 RTL; flow 452314d,1 h 25 min at 12 threads (make route); markers 21743 / 3180 / 2346 then 0; 549874 um of wire and 737444 vias; flow's final report
 23,sign-off (routed),-39.7,-188.5,-1.41,,0,9951,0394db2 RTL; flow 452314d,SIGNOFF FAIL: 23 passed; power and ir could not run (the virus fails on the netlist's ungated scan_out); setup 20 endpoints at SS; hold 6 endpoints at FF; 13 slew pins at FF only; drc lvs routing clocks pass
 23,ECO (two tries),,,,,,,0394db2 RTL; flow 480179a and abe75f0,first router iteration 4148 markers (run 21's same attempt: 877005 at 30%) then 2390; both tries stopped in the third iteration on DRT-1231 at two scan-enable pins beside new delay cells; no ECO database
+24,global route,17.78,,6.00,0,,,b7824df RTL; flow d166325,one OR reduction per lane in the conflict check; kit cut resistances in the final report and ECO; setup margin 20 ps; 5445 hold buffers (4838 at the clock tree); wire estimate 670158 um
+24,detailed route,2.09,0,-3.93,,0,,b7824df RTL; flow d166325,1 h 12 min at 12 threads; markers 21060 / 2985 / 2270 / 49 / 2 / 2 / 0; 539901 um of wire and 721562 vias; flow's final report with the kit's cuts; 0 slew pins
+24,sign-off (routed),,,-2.46,,0,,b7824df RTL; flow d166325,run beside the ECO and stopped after mutants; routing check killed for lack of memory (no verdict); setup met; hold 5 endpoints at FF and 2 at TT (-1.72 ps); 12 other groups passed
+24,ECO,,,,,0,,b7824df RTL; flow d166325,one round: 6 hold endpoints at FF; 108 delay cells; 221 nets rerouted; markers 2497 / 2309 / 2308 (M1 and M2 spacing) then 21 / 6 / 6 / 0; misses after its own route all 0
+24,sign-off (ECO),14.46,,5.35,,,9871,b7824df RTL; flow d166325,figures from its --record in runs/signoff.csv; 141.466 mW (estimate); report and verdict lost when the machine was replaced; own checks and ir-layers not run
+25,global route,17.78,,6.00,0,,,b7824df RTL; flow d166325,rebuild of run 24 on a new machine from an empty build folder; same figures as run 24; detailed route and later stages still running when this was written
