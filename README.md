@@ -16,24 +16,25 @@ connection tables yellow, read sequencer pink, crossbar and egress registers red
 APB teal, and cells whose names synthesis flattened grey. The twelve macros (dark) stand in three
 columns of four. It is drawn by `scripts/placement_image.py`.
 
-**The block is not signed off.** Run 23 rebuilt the frozen design from the repository with
-`make` at 12 threads on a new power grid, with the timing fixes taken into the stages where run
-21's misses started, and routed it to the end (no router marker left). Its whole sign-off run on
-the routed database ended `SIGNOFF FAIL`: 23 checks passed, drc, lvs, routing, clocks and the
-outline goal among them, setup misses by 39.7 ps and hold by 1.41 ps before the ECO, 13 slew
-pins remain at FF, and the power and IR checks could not run, because the testbench's new check
-that `scan_out` is low in functional mode fails on a netlist whose chains drive it. The ECO stage
-now gates those ports and repairs the rest (see Status). Every miss stands in `signoff/pending`,
-and `runs/signoff.csv` holds that run's figures. The RTL is frozen at commit 0394db2. The table
-gives each target with the run behind its figure.
+**The block is not signed off.** Run 24 rebuilt the block from synthesis with `make` at 12
+threads, after the read sequencer's conflict check became one OR reduction per lane (commit
+b7824df) and the extraction took the kit's cut resistances. Its routed database met setup
+before the ECO (+2.09 ps at SS in the final report) and missed hold on 5 endpoints at FF
+(-2.46 ps in sign-off). The ECO repaired them in one round, and its sign-off run recorded setup
++14.46 ps and hold +5.35 ps over every mode and corner (`runs/signoff.csv`). The machine was
+replaced before that run's verdict was read, so the verdict, the IR drop of the new grid on a
+database of its own and the own checks on it are not known. Run 25 rebuilds the same commit
+from an empty build folder to find them, and repeats run 24's figures exactly up to global
+routing. Every known miss stands in `signoff/pending`. The table gives each target with the run
+behind its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | -39.7 ps in sign-off on the routed wires before the ECO (20 endpoints in the read sequencer, TNS -188.5 ps); -17.9 ps at global route on the fitted estimate | run 23, flow 452314d |
-| hold | met at FF, func and shift | -1.41 ps at FF on 6 scan links in sign-off on the routed wires before the ECO, -0.76 ps at SS on one (every mode) | run 23, flow 452314d |
-| bank clock lead (DR-11) | at least 60 ps at FF | 69.0 to 76.2 ps FF, 127.2 to 156.1 ps SS at the clock-tree stage | run 23, flow 452314d |
-| port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | sign-off's clocks check passes on the routed wires; -16.9 to +27.8 ps at SS and -8.8 to +19.7 ps at FF at the clock-tree stage | run 23 signoff clocks and clock-tree log |
-| synthesized cells | about 50,000 (ceiling 150,000) | 54,260 | run 12 |
+| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +14.46 ps in sign-off after the ECO; +2.09 ps on the routed wires before it (final report); +17.78 ps at global route | run 24, commit d166325 |
+| hold | met at FF, func and shift | +5.35 ps in sign-off after the ECO; -2.46 ps at FF on 5 endpoints before it | run 24, commit d166325 |
+| bank clock lead (DR-11) | at least 60 ps at FF | 65.2 to 79.6 ps FF at the clock-tree stage | runs 24 and 25, commit d166325 |
+| port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | -17.3 to +29.1 ps at SS and -12.6 to +21.4 ps at FF at the clock-tree stage; sign-off's clocks check on the ECO database not read | run 25, commit d166325 |
+| synthesized cells | about 50,000 (ceiling 150,000) | 54,268 | signoff size, commit b7824df |
 | ingress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
 | egress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
 | strobe to block at the pins | at most 8 cycles | 7, checked on every strobe | every bench run |
@@ -43,8 +44,8 @@ gives each target with the run behind its figure.
 | virus / sustained cell power | at least 1.3 | 1.374 (estimate) | run 23 routed netlist, scripts/power_ratio |
 | static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | before the grid work 3.31% VDD, 3.17% VSS and 2.89% at the worst clock cell at virus power (run 21, sign-off); run 23's grid on run 21's database and sign-off power reads 1.72% at the macro pins and at most 1.52% at every clock cell (estimate, `make ir-trial`); not measured on run 23's own database, whose power run could not run | run 21 signoff ir; trial t10 in run 23 |
 | flat timing across levels | | not applicable: the block is one flat level, so there is no hierarchy to time flat | |
-| RTL coverage | 90% of lines and branches | 98.9% and 99.1% | signoff coverage, commit 4e2cd34 |
-| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 20 of 20 in control; 29 of 30 without the extra bench `test=swap_long`, which a release does not count | signoff mutants, commit 4e2cd34 |
+| RTL coverage | 90% of lines and branches | 98.9% and 99.1% | signoff coverage, commit 4e2cd34 (passed again at b7824df) |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% over all modules, 100% in control | signoff mutants, commit b7824df |
 
 Bench figures come from the testbench of this commit on its RTL. Power figures rest on the
 typical-only SRAM model and the specification's 3.5 mW a macro, so they are estimates.
@@ -120,7 +121,9 @@ each, with their figure.
 
 ## Status
 
-The RTL is frozen at commit 0394db2: no file under `rtl/` has changed since. Run 12 took it from
+The RTL was frozen at commit 0394db2. Commit b7824df changed one module, the read sequencer's
+conflict check, for run 23's setup miss; Yosys proved the new module equivalent to the old one,
+and the bench, coverage and mutants ran again on it. Run 12 took it from
 synthesis to global routing, run 13 repeated that with the macros on the routing tracks, and
 run 14 added the clock gates' delay stages and went on to a first-iteration detailed route,
 GDS and the whole sign-off run. The outline that 48% gives on it is a 137.484 x 178.470 um core
@@ -172,23 +175,30 @@ Changed in run 23 (`runs/23_grid_work_and_rebuild.rst`), each for one of run 21'
 - Every stage runs at 12 threads from `make`, and the keys hold the top file's path within the
   checkout.
 
+Changed in run 24 (`runs/24_conflict_check_and_eco.rst`), each for one of run 23's misses:
+- The conflict check is one OR reduction per lane over the lower lanes' bank selects, not a
+  chain through the lanes (commit b7824df).
+- The final report and the ECO extract with the kit's cut resistances, as sign-off does. With
+  the fitted ones they read run 23's worst path 22 ps worse than sign-off.
+- The flow's repairs keep 20 ps of setup margin, which also keeps hold buffers off paths with
+  less setup room than that.
+- The ECO legalizes each new or changed cell with a free site on each side, and routes again
+  the nets of a cell whose pin lost its access point (DRT-1231), twice at most.
+
 Open, and not signed off:
-- Run 23's routed database misses setup by 39.7 ps at SS (20 endpoints in the read sequencer's
-  conflict check), hold by 1.41 ps at FF (6 scan links), and 13 pins exceed the slew limit at
-  FF. The ECO stage on it stopped twice in the router's third iteration on two scan-enable pins
-  that lost their access points beside new delay cells (DRT-1231), so run 23 has no ECO
-  database yet; the cause lies in how the new cells are legalized beside unchanged ones.
-- Sign-off's power and IR checks could not run on run 23's routed database: the virus bench
-  fails on its `scan_out`, which the chains drive in functional mode against the interface
-  specification. The stitch now gates each port with `test_mode` for the next placement, and the
-  ECO stage gates the ports of a database stitched without it. Until a database with the gates
-  has a sign-off run, gatesim fails too and the IR drop and the drop at clock cells of the new
-  grid stand only as the trial on run 21's database (1.72% and 1.52%, estimates).
+- The verdict of run 24's ECO database is not known: its sign-off run recorded setup and hold
+  met (`runs/signoff.csv`), but the report was lost when the machine was replaced, before the
+  own checks and `make ir-layers` ran. Run 25 repeats it from an empty build folder.
+- The IR drop and the drop at clock cells of the new grid stand only as the trial on run 21's
+  database (1.72% and 1.52%, estimates), until a sign-off report of a database with this grid
+  is read.
+- The ECO's route of about 220 changed nets holds about 2,300 M1 and M2 spacing markers for its
+  first three iterations before they clear (runs 23 and 24). Its cause is not found, and it
+  costs about 20 minutes a round.
 - Sign-off adds the specification's 3.5 mW a macro to the 6.17 mW that the kit's Liberty view
   of the macro already gives, where the statement of work asks for 3.5 mW in all. The grid is
   sized to sign-off's larger figure.
-- The routed setup is still worse than the fitted estimate (-39.7 ps in sign-off against -17.9 ps
-  at global route), mostly on high-fanout select nets, so the routed database does not yet meet
-  setup before the ECO.
+- The routed setup is still 16 ps worse than the estimate at global route (+2.09 ps against
+  +17.78 ps in run 24). The 20 ps setup margin of the repairs covers it, with 2 ps to spare.
 - The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
   review DR-6).
