@@ -1,5 +1,47 @@
-Hand-off views of run 21's routed database
-==========================================
+Hand-off views
+==============
+
+Run 26: the signed-off database
+-------------------------------
+
+``make views`` ran on run 26's ECO database, the one that sign-off passed, in the checkout that
+built it, at 2 threads beside the release run. Writing the views took about 5 minutes. Its first
+read-back failed:
+
+.. code-block:: text
+
+   Error: check_views_block.tcl, 50 no max path -to _a0751c93a1550000_p_Port
+   check_views: FAIL (block_ss ended with status 1, ...)
+
+The port is ``scan_out[0]``, one of the 13 sampled ports. From run 24 on, the ECO puts an AND
+with ``test_mode`` in front of each ``scan_out`` (``flow/scan_out_gates.tcl``), so under the
+functional constraints, which hold ``test_mode`` at 0, the port is constant and has no path to
+time, in the database or in the model. ``scripts/check_views_timing.tcl`` no longer samples it,
+and ``make check-views`` and ``make views-selftest`` were run again:
+
+.. code-block:: text
+
+   check_views_top: SS: 12 ports, model within 1.46 ps of the database (at most 5)
+   check_views_top: SS: earliest clock to output 18.5 to 24.9 ps later in the model, OCV moves the figures 6.0 to 31.0 ps
+   check_views_top: SS: south M5 134, west M4 804, east M4 806, VSS M9 35, VDD M9 34
+   check_views_top: TT: 12 ports, model within 1.36 ps of the database (at most 5)
+   check_views_top: TT: earliest clock to output 12.5 to 16.3 ps later in the model, OCV moves the figures 4.2 to 22.5 ps
+   check_views_top: FF: 12 ports, model within 1.23 ps of the database (at most 5)
+   check_views_top: FF: earliest clock to output 9.2 to 11.6 ps later in the model, OCV moves the figures 3.4 to 17.9 ps
+   check_views_gds: top cell flexe_slice, 141.536 x 183.997 um, 979467 instances, 171 cells, 43 layers
+   check_views_netlist: pass (64644 instances, every supply pin on its rail)
+   check_views_spef: SS: flexe_slice_ss.spef read, 952 drivers without parasitics drive no load
+   check_views_sdc: func: pass (2 clocks, every object found)
+   check_views_sdc: shift: pass (1 clocks, every object found)
+   check_views_sdc: capture: pass (1 clocks, every object found)
+   check_views: pass (build/views)
+   views-selftest: pass (the cut abstract was rejected)
+
+Every view was read back as the sections below describe for run 21; the scan_out figures of run
+21 have no counterpart on this database. The views are built, not committed.
+
+Run 21: the routed database before the ECO
+------------------------------------------
 
 ``make views`` writes the block's hand-off views from the final database and reads each one back
 with the tool that takes it at chip level. We built and checked it on a copy of run 21's routed
@@ -13,7 +55,7 @@ database, except in the section on the ECO's database.
    make views-selftest SIGNOFF_VARIANT=base WORK_HOME=<copy> NUM_CORES=3
 
 What was built
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -45,7 +87,7 @@ equal the flow's ``6_final.spef`` apart from the date line, since the platform h
 model.
 
 Read-back
----------
+~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +189,7 @@ The model does not carry three things. The check reports the first two and judge
 The integration notes carry these for the chip. No sampled path passes through a bank macro.
 
 Cause and fix during the first build
-------------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The first read-back timed the top with an ideal clock, and every core_clk input's setup came out
 234.96 ps larger and its hold 453.63 ps smaller than on the database. Those are the SS model's
@@ -183,7 +225,7 @@ The tolerance started at 3 ps and failed at TT on ``scan_out[0]`` (3.35 ps). It 
 which still catches each of the faults above.
 
 Self-test
----------
+~~~~~~~~~
 
 ``make views-selftest`` gives the read-back a copy of the views whose LEF is cut in half. It fails
 as it must::
@@ -195,7 +237,7 @@ We also read the netlist without supply pins through the netlist step by hand on
 128,694 supply pins off their rails.
 
 The ECO's database
-------------------
+~~~~~~~~~~~~~~~~~~
 
 ``make views`` with the default variant ran once on a copy of run 21's ECO database and passed
 every read-back in 8 minutes. It differs from the routed database only where the ECO added cells:
@@ -204,7 +246,7 @@ to output 18.4 to 29.0 ps optimistic at SS. Its GDS passes the KLayout check, al
 LVS found 10 M2 shapes of that database missing from it.
 
 Not read back
--------------
+~~~~~~~~~~~~~
 
 - The GDS is opened and its top cell named, but it is not compared with the database shape by
   shape. Sign-off's LVS and DRC do that.

@@ -1,6 +1,8 @@
 # Pin timing of the block, measured the same way on its database and on its Liberty model
 
 # ports compared, with their clocks
+# scan_out is left out: from run 24 on, an AND with test_mode holds it low in functional mode, so the
+# functional constraints give it no path.
 set samples {
   rx_block[0] core_clk
   rx_block[791] core_clk
@@ -13,7 +15,6 @@ set samples {
   tx_valid[11] core_clk
   tx_overhead core_clk
   status_interrupt core_clk
-  scan_out[0] core_clk
   apb_prdata[0] apb_clk
 }
 
