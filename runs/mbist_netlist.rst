@@ -1,5 +1,49 @@
-Memory BIST on run 21's routed netlist
-======================================
+Memory BIST on the final netlist
+================================
+
+Run 26 (the signed-off database)
+--------------------------------
+
+The BIST ran on the netlist of run 26's ECO database, the database that sign-off passed
+(``build/flow/results/asap7/flexe_slice/eco/6_final.odb``, copied by ``make`` to
+``build/checks/db/6_final.odb``, sha256 ``cba85993059f...``). ``make signoff`` ran it as part of
+``make -k checks``, and the self-test was run after it on the same copy:
+
+.. code-block:: text
+
+   make mbist-netlist-sim            (from make signoff)
+   make mbist-netlist-sim-selftest
+
+The final netlist passed, with every March C- element seen at all twelve bank macros:
+
+.. code-block:: text
+
+   BENCH PASS
+   bank  0: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0), 0 wrong reads
+   ...
+   bank 11: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0), 0 wrong reads
+   march: all six March C- elements on 12 of 12 banks
+   wrong reads: none
+   mbist_netlist_sim: pass
+
+With bit 17 of an all-ones word lost in ``g_bank[5]``'s macro model, the BIST ended with
+0x0020_0002 (done, not passed, bank 5 alone in the mask) and the monitor found 256 wrong reads in
+bank 5 and none elsewhere:
+
+.. code-block:: text
+
+   BENCH FAIL memory BIST result 00200002 (cycle 20611, 18344000)
+   bank  5: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0), 256 wrong reads
+   march: all six March C- elements on 12 of 12 banks
+   wrong reads: bank 5 (256)
+   mbist-netlist-sim-selftest: pass (the BIST named bank 5 alone)
+
+The netlist benches took 390 s and 421 s to build at 12 threads. The ECO database gates each
+``scan_out`` with ``test_mode``, but the script still passes ``+scan_out_unchecked``, so this run
+does not check ``scan_out``; sign-off's gate-level simulation of the same database does.
+
+Run 21 (before the ECO)
+-----------------------
 
 The memory BIST ran on the netlist of run 21's routed database (the base variant's
 ``6_final.odb``, before the ECO, sha256 ``1b2c94a0ddb9...``), written out by OpenROAD and
@@ -20,7 +64,7 @@ twelve macros records every march element it sees at the macro pins, and the rea
 differs from the solid word last written there.
 
 Result
-------
+~~~~~~
 
 The BIST passed, and every bank saw the whole March C- over all 128 addresses:
 
@@ -70,7 +114,7 @@ the two elements that read ones.
      - bank 5
 
 scan_out
---------
+~~~~~~~~
 
 The testbench now requires ``scan_out`` low in functional mode. On this netlist it reads 7f8f
 at cycle 46, because the scan stitch drives each port through a buffer from its chain end, so
@@ -78,8 +122,8 @@ the MBIST run passes ``+scan_out_unchecked`` and leaves the port to gate-level s
 stands on the pending list.
 
 Not checked
------------
+~~~~~~~~~~~
 
-The ECO's database was not run. The simulation has no delays, so the BIST's timing on the
+The ECO's database of run 21 was not run. The simulation has no delays, so the BIST's timing on the
 macros is left to static timing, and the macro's behaviour is the project's model, not the
 kit's (whose shipped model has the wrong ports).

@@ -50,3 +50,8 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 24,ECO,,,,,0,,b7824df RTL; flow d166325,one round: 6 hold endpoints at FF; 108 delay cells; 221 nets rerouted; markers 2497 / 2309 / 2308 (M1 and M2 spacing) then 21 / 6 / 6 / 0; misses after its own route all 0
 24,sign-off (ECO),14.46,,5.35,,,9871,b7824df RTL; flow d166325,figures from its --record in runs/signoff.csv; 141.466 mW (estimate); report and verdict lost when the machine was replaced; own checks and ir-layers not run
 25,global route,17.78,,6.00,0,,,b7824df RTL; flow d166325,rebuild of run 24 on a new machine from an empty build folder; same figures as run 24; detailed route and later stages still running when this was written
+25,detailed route,,,,,,,b7824df RTL; flow d166325,not finished: the machine was replaced during detailed routing; superseded by run 26
+26,global route,17.78,,6.00,0,,,b7824df RTL; flow d166325,clean checkout of a484f3a from an empty build folder at 12 threads; equal to runs 24 and 25
+26,detailed route,2.09,,-2.46,,0,,b7824df RTL; flow d166325,1 h 19 min 47 s at 12 threads; markers 21060 / 2985 / 2270 / 49 / 2 / 2 / 0 as in run 24; slacks as the ECO session read them
+26,ECO,14.46,,5.35,,0,,b7824df RTL; flow d166325,one round as in run 24: 108 delay cells; 221 nets; markers 2497 / 2309 / 2308 / 21 / 6 / 6 / 0; misses all 0
+26,sign-off (ECO),14.46,,5.35,,0,9871,b7824df RTL; flow d166325,SIGNOFF PASS: 28 passed; IR 1.72% VDD and 1.71% VSS; 141.47 mW (estimate); every own check passes (clock cells 1.57% VDD and 1.49% VSS); runs/signoff.csv equal to run 24's
