@@ -9,10 +9,11 @@ macros inside, and its core of 137.484 x 178.470 um starts 2.052 um from the
 west edge and 2.700 um from the south edge. The ports and registers are
 specified in the interface specification (FlexE slice interface).
 
-The figures on this page come from run 21, the routed database before the
-ECO, and from the sign-off run on it (run record "Run 21: run 20 rebuilt from
-the repository, routed, signed off and repaired by the ECO"). The ECO's
-database has the same pins. The block is not signed off (see Open items).
+The figures on this page come from run 26, the signed-off database (the
+ECO's), and from its sign-off run, which ended ``SIGNOFF PASS`` (run record
+"Run 26: the whole flow from an empty build folder to SIGNOFF PASS"), except
+where a figure names another run. The pins are those of every run since
+run 21.
 
 Pins
 ----
@@ -132,7 +133,7 @@ is the lower sync-header bit of the odd lane (``rx_block[130]``, ``[262]`` and
 The supply pins are the block's M9 straps, 1.8 um wide, from y = 2.691 to
 181.179. VSS straps are centred at x = 2.352 + 4n and VDD straps at
 x = 4.352 + 4n. Signals use M1 to M7 and the grid fills M8 and M9 at 90%, so
-the chip routes nothing across the block. These are run 23's grid; run 21's
+the chip routes nothing across the block. This is the grid of run 23 on, which run 26 signed off; run 21's
 straps were 1.6 um wide, centred 0.1 um further east.
 
 Bumps
@@ -204,17 +205,18 @@ If the chip needs a share of its own, the block must be judged again at a
 tighter limit. For example, 0.5% of the 3% for package and bumps leaves the
 block 2.5%, which is 2.0% at virus power.
 
-The block does not meet its own limit yet. Run 21's sign-off reads 3.31% on
-VDD (23.2 mV, at bank 0's macro) and 3.17% on VSS (22.2 mV, at bank 3's) at
-virus power, and the project's clock-cell check reads 2.89% at the worst
-clock buffer. These are the figures before the grid work. The virus run
-draws 141.6 mW at TT in the same sign-off run, about 200 mA, or 34 mA a bump
-on each rail, 116.1 mW of it in the macros, since sign-off adds the
-specification's 3.5 mW a macro to the 6.17 mW that the macro's Liberty view
-gives. The grid of run 23 reads 1.72% at the macros and at most 1.52% at every
-clock cell on run 21's database with that power, and has not yet been judged
-on a database of its own. Every one of these figures rests on the
-typical-only SRAM model, so they are estimates.
+The block meets its own limit after the grid work. Run 26's sign-off reads
+1.72% on VDD (12.04 mV, at bank 4's macro pins) and 1.71% on VSS (11.98 mV,
+at bank 1's) at virus power, 2.15% and 2.14% at 1.25 times it. The project's
+clock-cell check reads at most 1.57% on VDD and 1.49% on VSS at every one of
+the 3,910 clock buffers and clock gates (1.96% and 1.86% at 1.25 times), so
+the worst clock buffer keeps only 0.2 mV to its limit. Of the worst cell
+rail's 11.0 mV, 7.9 mV lie between the bumps and M9. Before the grid work
+run 21 read 3.31% and 3.17% and 2.89% at the worst clock buffer. The virus
+run draws 141.5 mW at TT, about 200 mA, or 34 mA a bump on each rail,
+116.1 mW of it in the macros, since sign-off adds the specification's 3.5 mW
+a macro to the 6.17 mW that the macro's Liberty view gives. Every one of
+these figures rests on the typical-only SRAM model, so they are estimates.
 
 Clocks and resets
 -----------------
@@ -246,7 +248,7 @@ Port budgets count from the mean clock arrival at the block's registers, not
 from its clock pins. The table gives that arrival and the port register
 furthest from it.
 
-.. list-table:: Clock arrival at the registers, run 21 sign-off
+.. list-table:: Clock arrival at the registers, run 26 sign-off
    :header-rows: 1
 
    * - clock
@@ -256,27 +258,27 @@ furthest from it.
      - limit
    * - ``core_clk``
      - func
-     - 418.2 / 310.6 / 250.5 ps
-     - 36.7 / 33.4 / 32.1 ps late (``status_frame_lock[2]``)
+     - 400.6 / 297.4 / 239.8 ps
+     - 24.3 / 20.6 / 21.0 ps late (``output_block[25]`` of egress lane 3 at
+       SS, ``status_frame_lock[5]`` at TT and FF)
      - 44.45 ps
    * - ``apb_clk``
      - func
-     - 81.8 / 60.8 / 48.9 ps
-     - 1.1 / 1.1 / 1.2 ps early
+     - 85.7 / 63.7 / 51.2 ps
+     - 1.4 / 1.3 / 1.3 ps late
      - 250 ps
    * - ``scan_clk``
      - shift, capture
-     - 472.3 / 347.6 / 277.6 ps
-     - 339.2 / 250.8 / 201.3 ps early (APB read data registers)
+     - 455.2 / 335.2 / 267.5 ps
+     - 320.5 / 236.9 / 189.7 ps early (APB address and read data registers)
      - 500 ps
 
-The core registers' arrivals spread from 373.1 to 468.9 ps at SS (275.5 to
-355.9 ps at TT, 220.1 to 292.6 ps at FF), and the worst clock-pin slew is
-37.5 ps at TT. In the test modes the APB registers clock far ahead of the
+The worst clock-pin slew is 46.8 ps at TT (limit 60 ps). The spread of the
+core registers' arrivals was not read on run 26. In the test modes the APB registers clock far ahead of the
 mean, because the APB tree is short and the core tree sets the mean.
 
 The chip should clock the registers that exchange data with the block at the
-block's mean arrival, 418.2 ps after the block's ``core_clk`` pin at SS and
+block's mean arrival, 400.6 ps after the block's ``core_clk`` pin at SS and
 after the table's arrival at the other corners. Any offset from it comes out
 of the chip's side of the port budget.
 
@@ -315,48 +317,51 @@ side is what the period leaves after 27 ps of setup uncertainty.
      - clock
      - chip's side
      - block's side
-     - block's slack at SS, run 21
+     - block's slack at SS, run 26
    * - ``rx_valid``, ``rx_block``
      - ``core_clk``
      - input, 356 ps
      - 506 ps
-     - 192.5 ps
+     - 150.0 ps
    * - ``tx_strobe``
      - ``core_clk``
      - input, 580 ps
      - 282 ps
-     - 66.7 ps
+     - 37.0 ps
    * - ``tx_valid``, ``tx_overhead``, ``tx_block``
      - ``core_clk``
      - output, 580 ps
      - 282 ps
-     - 49.4 ps
+     - 56.2 ps
    * - ``status_*``
      - ``core_clk``
      - output, 400 ps
      - 462 ps
-     - 259.5 ps
+     - 294.5 ps
    * - APB inputs
      - ``apb_clk``
      - input, 2.5 ns
      - 2.473 ns
-     - 2152.0 ps
+     - 2174.9 ps
    * - APB outputs
      - ``apb_clk``
      - output, 2.5 ns
      - 2.473 ns
-     - 1556.5 ps
+     - 1631.7 ps
    * - ``scan_in``, ``scan_out`` in func
      - ``core_clk``
      - 444 ps each way
      - 418 ps
-     - 134.8 ps in, 197.2 ps out
+     - 133.0 ps in; ``scan_out`` held low by ``test_mode``
 
 Minimum delays are 0 on every port. A neighbour clocked at the mean may
 therefore send on a path of any length, and behind an output the chip's own
-wire must cover its register's hold. The block's hold slack at FF is 7.9 ps
-on the ingress pins, 34.0 ps on the strobe, 30.3 ps on the egress pins,
-71.3 ps on status and 5.2 ps on the APB inputs.
+wire must cover its register's hold. The block's hold slack at FF is 17.9 ps
+on the ingress pins, 55.4 ps on the strobe, 30.5 ps on the egress pins,
+62.0 ps on status and 6.5 ps on the APB inputs. The slacks of the table and
+of this paragraph are read from sign-off's table of the worst path at each
+endpoint: an input's figure is the worst endpoint whose worst path starts at
+that port.
 
 Every input was timed driven by BUFx4_ASAP7_75t_L and every output with 5 fF
 on it. A weaker driver or a heavier load must be timed by the chip with the
@@ -371,8 +376,8 @@ The transmit mux sits beyond the slice's SerDes column, so only 889 - 580 =
 egress lanes. The egress output registers stand 4 to 11 um from the east
 pins. The strobe register does not. It stands beside the read sequencer at
 x = 52.7 um, so the strobe runs about 88 um inside the block before it is
-registered, within the block's 282 ps. Run 21 meets that path with 66.7 ps to
-spare.
+registered, within the block's 282 ps. Run 26 meets that path with 37.0 ps to
+spare at SS.
 
 Each strobe at the pins in cycle t gives one block on all twelve lanes at the
 pins in cycle t + 7. The strobe may be high in every cycle. After every R
@@ -412,10 +417,10 @@ Test and scan
 ``test_mode`` is static. At 1 it puts every flop on ``scan_clk``, holds both
 resets inactive and opens every clock gate. ``scan_en`` at 1 shifts the 16 chains from ``scan_in[k]`` to ``scan_out[k]``
 on ``scan_clk`` at 10 ns, and at 0 the flops capture. The chains hold 11,516
-scan flops, traced on run 21's final netlist by the project's scan shift
+scan flops, traced on run 26's final netlist by the project's scan shift
 simulation (``make scan-shift-sim``), which shifts through all sixteen.
 
-.. list-table:: Scan chains, run 21
+.. list-table:: Scan chains, run 26
    :header-rows: 1
 
    * - chains
@@ -439,9 +444,8 @@ tested by the memory BIST.
 In shift and capture every port has 5 ns outside on each side of the 10 ns
 cycle, counted from the ``scan_clk`` mean arrival. ``scan_out[k]`` is driven
 from the last flop of chain k through an AND with ``test_mode``, so it is low
-in functional mode, as the interface specification says. Run 21's and run
-23's routed netlists predate that gate and drive the port from the chain in
-every mode.
+in functional mode, as the interface specification says. The ECO stage adds
+that gate (run 24 on); run 21's and run 23's routed netlists predate it.
 
 Memory BIST
 -----------
@@ -462,7 +466,8 @@ The test takes at most 2,000 core cycles. While it runs every instance is
 unaligned, egress lanes with valid entries send error blocks and nothing is
 written from the ingress. Groups align again at their next multiframe start,
 and the bank contents are undefined after the test. The memory BIST
-simulation on run 21's final netlist passes (``make mbist-netlist-sim``).
+simulation on run 26's final netlist passes, and names bank 5 alone when
+one bit of it is stuck (``make mbist-netlist-sim``).
 
 Hand-off views
 --------------
@@ -497,7 +502,7 @@ starts the flow, so that database must exist first.
 Signal pins are on M4 at the west and east edges and on M5 at the south
 edge, where they are placed in the database. The supply pins are the M9
 straps that the bumps feed, 1.8 um wide with VDD and VSS alternating every
-2 um (1.6 um in run 21). M1 to M9 are obstructed over the whole block, straps included, as
+2 um. M1 to M9 are obstructed over the whole block, straps included, as
 OpenROAD's abstract does for every layer that the block occupies.
 
 The platform has one extraction model, so the three SPEF files hold the same
@@ -511,20 +516,20 @@ with the register that sign-off would choose at the slow corner as
 Using the timing model
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The figures here are from the views of run 21's routed database.
+The figures here are from the views of run 26's signed-off database.
 
 The clock must be propagated at the top. With an ideal clock, OpenSTA takes
-the block's insertion delay (235 to 454 ps at SS) out of every arc, because
+the block's insertion delay (a mean of 400.6 ps for ``core_clk`` at SS) out of every arc, because
 it assumes that the clock then reaches the internal registers ideally.
 
 The model is written without OCV, since ``write_timing_model`` sets the
-derates aside. Sign-off's 5% moves the block's setup and hold at the input
-pins by 10 to 28 ps at SS. A derate at the top scales the clock-to-output
+derates aside. Sign-off's 5% moves the block's pin
+figures by 6.0 to 31.0 ps at SS. A derate at the top scales the clock-to-output
 arcs but cannot rebuild the setup and hold checks.
 
 Each clock-to-output arc holds the latest arrival only, so hold at the chip
-registers that the block's outputs feed reads 18 to 29 ps optimistic at SS
-and 7 to 14 ps at FF. Chip hold across the boundary must therefore be
+registers that the block's outputs feed reads 18.5 to 24.9 ps optimistic at
+SS and 9.2 to 11.6 ps at FF. Chip hold across the boundary must therefore be
 judged in flat timing with the block's netlist and SPEF, not on the model.
 
 VDD and VSS appear in the model as input pins with no timing.
@@ -552,19 +557,10 @@ arc through a macro is an estimate.
 Open items
 ----------
 
-- The block is not signed off. Run 21's sign-off run on the routed database
-  ended ``SIGNOFF OPEN`` with setup 46.4 ps short at SS on 12 endpoints, hold
-  6.05 ps short at FF, 143 slew pins, one capacitance pin and the IR drop
-  over the limit. The ECO's database meets setup at every corner but misses
-  hold by 9.72 ps at FF on one scan link, and its GDS lacks 10 M2 shapes.
-  It has had only sign-off's slack, electrical, clocks and lvs checks, and
-  the clocks check left no report, so the clock figures above are those of
-  the routed database.
-- The IR drop is over the block's own limit before the grid work, and the
-  chip has no share left (see IR drop).
 - The skew tolerance is 116.5 to 128 ns against the required 140 ns. This is
   a listed miss, because the 128-word macro cannot hold the 147 words a lane
   that 140 ns needs.
-- No hand-off view has been built.
+- The block takes the whole IR budget, and its worst clock buffer is 0.2 mV
+  under its limit (see IR drop).
 - Every SRAM timing and power figure rests on the macro's typical-only model
   and is an estimate.

@@ -10,42 +10,55 @@ register port, full scan and a memory BIST. The chip carries eight of these slic
 
 ![flexe_slice layout](runs/flexe_slice_layout.png)
 
-The picture is the routed block of run 23 (141.5 x 184.0 um), cells coloured by unit:
-ingress lanes blue, overhead monitors orange, bank registers and flags green, aligner purple,
-connection tables yellow, read sequencer pink, crossbar and egress registers red, registers and
-APB teal, and cells whose names synthesis flattened grey. The twelve macros (dark) stand in three
-columns of four. It is drawn by `scripts/placement_image.py`.
+The picture is the signed-off block of run 26 (141.5 x 184.0 um, the ECO's database), cells
+coloured by unit: ingress lanes blue, overhead monitors orange, bank registers and flags green,
+aligner purple, connection tables yellow, read sequencer pink, crossbar and egress registers red,
+registers and APB teal, and cells whose names synthesis flattened grey. The twelve macros (dark)
+stand in three columns of four. It is drawn by `scripts/placement_image.py`.
 
-**The block is not signed off.** Run 24 rebuilt the block from synthesis with `make` at 12
-threads, after the read sequencer's conflict check became one OR reduction per lane (commit
-b7824df) and the extraction took the kit's cut resistances. Its routed database met setup
-before the ECO (+2.09 ps at SS in the final report) and missed hold on 5 endpoints at FF
-(-2.46 ps in sign-off). The ECO repaired them in one round, and its sign-off run recorded setup
-+14.46 ps and hold +5.35 ps over every mode and corner (`runs/signoff.csv`). The machine was
-replaced before that run's verdict was read, so the verdict, the IR drop of the new grid on a
-database of its own and the own checks on it are not known. Run 25 rebuilds the same commit
-from an empty build folder to find them, and repeats run 24's figures exactly up to global
-routing. Every known miss stands in `signoff/pending`. The table gives each target with the run
-behind its figure.
+**The block is signed off.** Run 26 (`runs/26_signoff_pass.rst`) ran `make signoff` from an
+empty build folder on a clean checkout of commit a484f3a at 12 threads: synthesis, floorplan,
+placement, clock tree, routing, the ECO and the whole sign-off run of the ECO's database. It
+ended
+
+    SIGNOFF PASS flexe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and every own check passed on the same database. Its figures equal run 24's at every stage, and
+its `--record` wrote `runs/signoff.csv` again byte for byte. One item of the specification is not
+met and stands in `signoff/pending` as the project's own row: the skew tolerance (design review
+DR-6). The table gives each target with the run behind its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +14.46 ps in sign-off after the ECO; +2.09 ps on the routed wires before it (final report); +17.78 ps at global route | run 24, commit d166325 |
-| hold | met at FF, func and shift | +5.35 ps in sign-off after the ECO; -2.46 ps at FF on 5 endpoints before it | run 24, commit d166325 |
-| bank clock lead (DR-11) | at least 60 ps at FF | 65.2 to 79.6 ps FF at the clock-tree stage | runs 24 and 25, commit d166325 |
-| port registers against the mean clock arrival | sign-off's 5% of the period (44.4 ps) at every corner | -17.3 to +29.1 ps at SS and -12.6 to +21.4 ps at FF at the clock-tree stage; sign-off's clocks check on the ECO database not read | run 25, commit d166325 |
-| synthesized cells | about 50,000 (ceiling 150,000) | 54,268 | signoff size, commit b7824df |
-| ingress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
-| egress throughput | 12.0 blocks per cycle | 12.0 | bench test=sustained |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 26, commit a484f3a |
+| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +14.46 ps in sign-off (func, SS); +2.09 ps on the routed wires before the ECO; +17.78 ps at global route | run 26, commit a484f3a |
+| hold | met at FF, func and shift | +5.35 ps in sign-off (FF); -2.46 ps at FF on 5 endpoints before the ECO, which added 108 delay cells | run 26, commit a484f3a |
+| bank clock lead (DR-11) | at least 60 ps at FF | 65.2 to 79.6 ps FF at the clock-tree stage | run 26, commit a484f3a |
+| port registers against the mean clock arrival | sign-off's 5% of the period (44.45 ps) at every corner | 24.3 ps at SS, 20.6 ps at TT, 21.0 ps at FF, 0 of 1,615 over (sign-off's clocks check) | run 26, commit a484f3a |
+| synthesized cells | about 50,000 (ceiling 150,000) | 54,268; 64,632 placed standard cells after the ECO | run 26, commit a484f3a |
+| ingress throughput | 12.0 blocks per cycle | 12.0 | run 26 sign-off bench |
+| egress throughput | 12.0 blocks per cycle | 12.0 | run 26 sign-off bench |
 | strobe to block at the pins | at most 8 cycles | 7, checked on every strobe | every bench run |
 | skew tolerance | 140 ns | 116.5 to 128 ns (91 to 100 addresses), a listed miss | plan; bench test=deskew |
-| utilization | 48% at the planned outline | 49.74% of a 137.484 x 178.470 um core (49.70% at run 12, where the outline was fixed) | run 23, scripts/check_utilization |
-| SLVT share | at most 32% of cells | 5.84% | run 23 routed netlist, scripts/check_vt_share |
-| virus / sustained cell power | at least 1.3 | 1.374 (estimate) | run 23 routed netlist, scripts/power_ratio |
-| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | before the grid work 3.31% VDD, 3.17% VSS and 2.89% at the worst clock cell at virus power (run 21, sign-off); run 23's grid on run 21's database and sign-off power reads 1.72% at the macro pins and at most 1.52% at every clock cell (estimate, `make ir-trial`); not measured on run 23's own database, whose power run could not run | run 21 signoff ir; trial t10 in run 23 |
+| die | at most 26,042.5 um2 | 141.536 x 183.997 um, 26,042.2 um2 | run 26 sign-off goals |
+| utilization | 48% at the planned outline | 49.75% of a 137.484 x 178.470 um core | run 26, scripts/check_utilization |
+| SLVT share | at most 32% of cells | 5.55% | run 26 final netlist, scripts/check_vt_share |
+| virus / sustained cell power | at least 1.3 | 1.378 (estimate) | run 26 final netlist, scripts/power_ratio |
+| power at virus activity | | 141.47 mW at TT, 116.09 mW of it in the macros (estimate) | run 26 sign-off |
+| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | after the grid work: 1.72% VDD and 1.71% VSS at virus power (2.15% and 2.14% at 1.25 x), clock cells 1.57% VDD and 1.49% VSS (1.96% and 1.86%), estimates; before it: 3.31% VDD, 3.17% VSS, clock cells 2.89% | run 26 sign-off and scripts/check_clock_cell_drop; before: run 21 |
 | flat timing across levels | | not applicable: the block is one flat level, so there is no hierarchy to time flat | |
-| RTL coverage | 90% of lines and branches | 98.9% and 99.1% | signoff coverage, commit 4e2cd34 (passed again at b7824df) |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% over all modules, 100% in control | signoff mutants, commit b7824df |
+| RTL coverage | 90% of lines and branches | 98.9% and 99.1% | run 26 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% over all modules, 100% in control | run 26 sign-off |
+| memory BIST on the final netlist | | all six March C- elements on 12 of 12 banks; a stuck bit in bank 5 named | run 26, `runs/mbist_netlist.rst` |
+| scan | full scan | 16 chains (12 of 720 flops, 4 of 719) shifted through on the final netlist | run 26, scripts/scan_shift_sim |
+
+IR drop at virus power, before the grid work (run 19's database, left) and after it (run 26's
+signed-off database, right), each with VDD left and VSS right, on one colour scale: blue at no
+drop, red at 2.4% or more (`scripts/ir_map.py`, estimates):
+
+![IR drop before the grid work](runs/ir_map_run19.png)
+
+![IR drop after the grid work](runs/ir_map_run26.png)
 
 Bench figures come from the testbench of this commit on its RTL. Power figures rest on the
 typical-only SRAM model and the specification's 3.5 mW a macro, so they are estimates.
@@ -134,13 +147,12 @@ die and core area, so it stays when synthesis settings change the cell area.
 Closed: the specification, the RTL of every unit, the testbench (twelve runs and the extra run
 `test=swap_long`, all passing on the RTL, with 98.9% line and 99.1% branch coverage, 30 of 30
 mutants caught and 20 of 20 in control logic), the constraints of the three modes with the one
-two-cycle path proved (`make formal`), the flow through global routing with no overflow and
-detailed routing with no marker left (runs 20, 21 and 23), scan chains that end on core flops,
-early bank clocks with the slow-corner lead capped, and the bump feed points of the plan as
-`power.sources`. The own checks pass on run 23's routed netlist: scan shift through all 16 chains,
-the memory BIST with every march element on all twelve banks (`runs/mbist_netlist.rst`), SLVT
-share, the power ratio, utilization, the four-state simulation and the proof. The drop at clock
-cells was not measured on run 23 (see Open).
+two-cycle path proved (`make formal`), and the implementation: run 26 signed the ECO's database
+off (`SIGNOFF PASS`), and the own checks pass on it: scan shift through all 16 chains, the memory
+BIST with every march element on all twelve banks and its stuck-bit self-test
+(`runs/mbist_netlist.rst`), the drop at every clock buffer and clock gate, SLVT share, the power
+ratio, utilization, the four-state simulation and the proof. `make views` built the hand-off
+views of that database and read each back (`runs/views.rst`).
 
 Changed since run 14's sign-off run, each for one of its misses (run 19 carries them all):
 - The testbench drives the APB pins 100 ps after the clock edge. Driven at the edge, Verilator ran
@@ -185,20 +197,23 @@ Changed in run 24 (`runs/24_conflict_check_and_eco.rst`), each for one of run 23
 - The ECO legalizes each new or changed cell with a free site on each side, and routes again
   the nets of a cell whose pin lost its access point (DRT-1231), twice at most.
 
-Open, and not signed off:
-- The verdict of run 24's ECO database is not known: its sign-off run recorded setup and hold
-  met (`runs/signoff.csv`), but the report was lost when the machine was replaced, before the
-  own checks and `make ir-layers` ran. Run 25 repeats it from an empty build folder.
-- The IR drop and the drop at clock cells of the new grid stand only as the trial on run 21's
-  database (1.72% and 1.52%, estimates), until a sign-off report of a database with this grid
-  is read.
-- The ECO's route of about 220 changed nets holds about 2,300 M1 and M2 spacing markers for its
-  first three iterations before they clear (runs 23 and 24). Its cause is not found, and it
-  costs about 20 minutes a round.
+Changed in run 26 (`runs/26_signoff_pass.rst`): nothing in the design or the flow. It is
+run 24 again from an empty build folder, and it completed in one session, 4 h 15 min, with the
+sign-off report, the own checks and the IR per layer read. The views' read-back no longer samples
+`scan_out[0]`, which the ECO's `test_mode` gate holds constant under the functional constraints.
+
+Open:
+- The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
+  review DR-6), the one row of `signoff/pending`.
 - Sign-off adds the specification's 3.5 mW a macro to the 6.17 mW that the kit's Liberty view
   of the macro already gives, where the statement of work asks for 3.5 mW in all. The grid is
-  sized to sign-off's larger figure.
-- The routed setup is still 16 ps worse than the estimate at global route (+2.09 ps against
-  +17.78 ps in run 24). The 20 ps setup margin of the repairs covers it, with 2 ps to spare.
-- The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
-  review DR-6).
+  sized to sign-off's larger figure. Every power and IR figure rests on the typical-only SRAM
+  view and is an estimate.
+- The drop at the worst clock buffer is 1.57% on VDD at virus power, 0.2 mV under the 1.6% limit.
+- The ECO's route of about 220 changed nets holds about 2,300 M1 and M2 spacing markers for its
+  first three iterations before they clear (runs 23, 24 and 26). Its cause is not found, and it
+  costs about 20 minutes a round.
+- The routed setup is 15.7 ps worse than the estimate at global route (+2.09 ps against
+  +17.78 ps). The 20 ps setup margin of the repairs covers it, with 4 ps to spare.
+- The memory BIST simulation still runs with `+scan_out_unchecked`, although the signed-off
+  database gates `scan_out`; sign-off's gate-level runs check that port.
