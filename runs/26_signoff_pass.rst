@@ -227,8 +227,16 @@ Release run
 -----------
 
 ``signoff run signoff/flexe_slice.toml -D variant=eco --release -j 3 --out build/signoff_release``
-was started on the same database beside the sign-off run, at low priority. Its verdict is given
-in the README's release note if it ended in time; otherwise it is listed as not run there.
+ran on the same database beside the sign-off run, at low priority, in about an hour (19:37 to 20:37). It applied the
+release bars and compared every figure of ``runs/signoff.csv`` with its own measurement:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS flexe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The skew tolerance is the project's own row in ``signoff/pending``, which sign-off does not
+judge, so it is open in the project and not in the release run.
 
 Not checked, and weaknesses
 ---------------------------
