@@ -32,10 +32,11 @@ DR-6). The table gives each target with the run behind its figure.
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 26, commit a484f3a |
 | core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +14.46 ps in sign-off (func, SS); +2.09 ps on the routed wires before the ECO; +17.78 ps at global route | run 26, commit a484f3a |
-| hold | met at FF, func and shift | +5.35 ps in sign-off (FF); -2.46 ps at FF on 5 endpoints before the ECO, which added 108 delay cells | run 26, commit a484f3a |
+| hold | met at FF, func and shift | +5.35 ps in sign-off (FF); -2.46 ps at FF on 6 endpoints before the ECO (the ECO session's reading), which added 108 delay cells | run 26, commit a484f3a |
 | bank clock lead (DR-11) | at least 60 ps at FF | 65.2 to 79.6 ps FF at the clock-tree stage | run 26, commit a484f3a |
 | port registers against the mean clock arrival | sign-off's 5% of the period (44.45 ps) at every corner | 24.3 ps at SS, 20.6 ps at TT, 21.0 ps at FF, 0 of 1,615 over (sign-off's clocks check) | run 26, commit a484f3a |
 | synthesized cells | about 50,000 (ceiling 150,000) | 54,268; 64,632 placed standard cells after the ECO | run 26, commit a484f3a |
+| size setting | | `DESKEW_DEPTH` 256 (128 words a lane in each 128 x 64 macro): at 128 the count would come to about 51,500 cells but the skew tolerance would fall to about 35 to 46 ns (the plan, section Cell count) | plan; run 6 synthesis |
 | ingress throughput | 12.0 blocks per cycle | 12.0 | run 26 sign-off bench |
 | egress throughput | 12.0 blocks per cycle | 12.0 | run 26 sign-off bench |
 | strobe to block at the pins | at most 8 cycles | 7, checked on every strobe | every bench run |
