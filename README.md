@@ -236,5 +236,12 @@ Open:
   costs about 20 minutes a round.
 - The routed setup is 15.7 ps worse than the estimate at global route (+2.09 ps against
   +17.78 ps). The 20 ps setup margin of the repairs covers it, with 4 ps to spare.
+- The testbench's idle monitor judges `apb_prdata` outside a successful read, all three APB
+  outputs during the APB reset and `scan_out` in functional mode, but not `apb_pready` and
+  `apb_pslverr` outside a transfer, since AMBA APB leaves them free there (the monitor's
+  comment). The APB clock-stop reads run each read with `core_clk` running first and then again
+  with `core_clk` stopping after each falling edge.
+- The views' read-back no longer samples an output with a long wire to its pin, since
+  `scan_out[0]`, which it used to sample, has no functional path on the signed-off database.
 - The memory BIST simulation still runs with `+scan_out_unchecked`, although the signed-off
   database gates `scan_out`; sign-off's gate-level runs check that port.
