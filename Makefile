@@ -138,7 +138,7 @@ signoff-early: $(RESULTS)/3_3_place_gp.odb
 # ORFS builds the tree and repairs the functional mode (POST_CTS_TCL). Hold is then repaired in
 # capture and shift mode, each in a session of its own. Setup after those buffers is left to the
 # repair at global routing.
-CTS_FILES := flow/pre_cts.tcl flow/gate_clocks.tcl flow/bank_clocks.tcl flow/port_clocks.tcl flow/scan_order.tcl flow/post_cts.tcl flow/hold_cells.tcl flow/repair_test_hold.tcl \
+CTS_FILES := flow/pre_cts.tcl flow/gate_clocks.tcl flow/bank_clocks.tcl flow/port_clocks.tcl flow/scan_order.tcl flow/clock_cells.tcl flow/clock_row_ends.tcl flow/post_cts.tcl flow/hold_cells.tcl flow/repair_test_hold.tcl \
 	flow/test_clock_gates.tcl
 CTS_KEY := $(PLACE_KEY)-$(call hash,$(CTS_FILES))
 $(eval $(call key_rule,cts,$(CTS_KEY)))

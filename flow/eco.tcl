@@ -202,7 +202,38 @@ proc access_failures {text} {
   return $insts
 }
 
+# The tree builder gives its trunk nets a rule of double spacing. The router tapers such a net to
+# default spacing at its pins, but reads routed wires back without the taper and checks them at
+# the rule's spacing, and its first three iterations on a routed block never rip up a net that
+# has wires: release 1.0's ECO carried about 2,300 such M1 and M2 markers through them (run 28).
+# Every rule here keeps the default width, so the routed wires keep their geometry when the rule
+# is taken off for the ECO's route, and it is put back after.
+proc routed_rules_off {} {
+  set rules {}
+  foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && $rule ne ""} {
+      lappend rules $net $rule
+      $net setNonDefaultRule NULL
+    }
+  }
+  utl::info FLW 709 "ECO: the non-default rule taken off [expr {[llength $rules] / 2}] nets for the route."
+  return $rules
+}
+
+proc routed_rules_on {rules} {
+  foreach {net rule} $rules {
+    $net setNonDefaultRule $rule
+  }
+}
+
 proc route_with_access_retry {round} {
+  set rules [routed_rules_off]
+  route_with_access_retry_ $round
+  routed_rules_on $rules
+}
+
+proc route_with_access_retry_ {round} {
   set log [file join $::env(LOG_DIR) 7_eco.log]
   for {set try 1} {1} {incr try} {
     set seen [expr {[file exists $log] ? [file size $log] : 0}]

@@ -10,6 +10,7 @@ source $::env(FLOW_DIR)/gate_clocks.tcl
 source $::env(FLOW_DIR)/bank_clocks.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
+source $::env(FLOW_DIR)/clock_row_ends.tcl
 detailed_placement
 estimate_parasitics -placement
 

@@ -8,44 +8,16 @@ set limit $::env(LIMIT_PCT)
 # clock cells
 # Everything reached forward from the clock ports before a register or macro clock pin is a clock
 # cell: the clock mux, clock gates and the tree's buffers and inverters.
-set clock_cells [dict create]
-set frontier {}
-foreach port [split $::env(CLOCK_PORTS)] {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    puts "check_clock_cell_drop: FAIL (no clock port $port in the database)"
-    exit 1
-  }
-  lappend frontier [$bterm getNet]
+source [file join [file dirname [file normalize [info script]]] .. flow clock_cells.tcl]
+if {[catch {clock_network_cells $block [split $::env(CLOCK_PORTS)]} found]} {
+  puts "check_clock_cell_drop: FAIL ($found)"
+  exit 1
 }
-set seen [dict create]
-set endpoints 0
-while {[llength $frontier] > 0} {
-  set net [lindex $frontier end]
-  set frontier [lrange $frontier 0 end-1]
-  if {[dict exists $seen [$net getName]]} {
-    continue
-  }
-  dict set seen [$net getName] 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    set pin [[$iterm getMTerm] getName]
-    if {[[$inst getMaster] getType] eq "BLOCK" || ([regexp {^(SDF|DFF|DHL|DLL|ASYNC)} $master] && $pin eq "CLK")} {
-      incr endpoints
-      continue
-    }
-    # The database escapes brackets in names, the voltage file does too, so both lose their backslashes.
-    dict set clock_cells [string map {"\\" ""} [$inst getName]] $master
-    foreach output [$inst getITerms] {
-      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-        lappend frontier [$output getNet]
-      }
-    }
-  }
+lassign $found cells endpoints
+set clock_cells [dict create]
+foreach inst $cells {
+  # The database escapes brackets in names, the voltage file does too, so both lose their backslashes.
+  dict set clock_cells [string map {"\\" ""} [$inst getName]] [[$inst getMaster] getName]
 }
 set masters [dict create]
 dict for {name master} $clock_cells {
