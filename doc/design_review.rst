@@ -201,8 +201,8 @@ does not exist yet is marked pending.
      - The clock-cell drop was solved on a trial database on the same basis
        as the release. The gates in the channels read at most 1.25%, and the
        worst cell is a tree buffer at a channel row end beyond the last M5
-       strap (about 1.54%). Keeping clock cells out of those row ends is
-       pending.
+       strap (about 1.54%). Clock cells are kept out of those row ends by
+       ``flow/clock_row_ends.tcl``.
      - run 28, IR at clock cells; ``make check-clock-cell-drop`` at sign-off
    * - R4-2
      - The APB tree (about 90 ps at SS) and the core tree (about 330 ps)
@@ -255,9 +255,9 @@ does not exist yet is marked pending.
      - On the trial basis trial B's worst clock cell reads 1.76% against
        release 1.0's 1.71% (1.57% at sign-off), so it may come near the limit
        at sign-off. Moving clock cells out of the channel row ends brings it
-       to 1.65% on that basis, and that change waits for the next rebuild.
+       to 1.65% on that basis (``flow/clock_row_ends.tcl``, in run 30).
        Each rail is judged alone, against the 0.7 V supply.
-     - run 29, ``make check-clock-cell-drop``; run 28
+     - run 30, ``make check-clock-cell-drop``; run 28
    * - R4-8
      - Hold is worked only at the fast corner, while a scan link or a short
        path between a gate 18 ps early and one 45 ps late at SS sees 63 ps of

@@ -231,7 +231,7 @@ are decided.
 Clock cells at the channel row ends
 -----------------------------------
 
-``flow/clock_row_ends.tcl`` (not in run 29's flow) moves every clock cell whose centre stands east
+``flow/clock_row_ends.tcl`` (in the flow from run 30, not in run 29's) moves every clock cell whose centre stands east
 of the last M5 strap pair of its bank channel to the middle between the last two pairs. On B's
 tree it moved 75 of 1,533 clock cells and changed the mean arrivals by under 1 ps. On the trial
 basis the worst clock cell went from 1.76% to 1.65% VDD (``clkbuf_3_7_0_core_clock``, now at

@@ -249,13 +249,21 @@ Changed from commit b0c5c56 on (release 1.1's clock tree, runs 27 to 29; not yet
 - The memory BIST and power runs no longer pass `+scan_out_unchecked`.
 - `make clock-census` and `make ir-trial-tree` judge a tree before routing.
 
+Changed in commit 597f885 (run 30, the rebuild for release 1.1):
+- Clock cells beyond the last M5 strap pair of a channel row beside a macro move to the middle of
+  the last two pairs (`flow/clock_row_ends.tcl`; on the IR trial basis the worst clock cell of
+  trial B's tree went from 1.76% to 1.65% VDD, run 28).
+- The ECO takes the tree builder's double-spacing rule off the routed nets for its route and puts
+  it back after (`flow/eco.tcl`; on a cut of run 26's ECO database the first iteration read 42
+  markers against 1,016, run 28).
+
 Open:
 - Release 1.1's tree has not been signed off: run 29's ECO, sign-off and own checks had not ended
   at this commit. Its hold and delay cells come to 2,889 with the ECO's, over the 2,776 aimed at.
   On the project's trial basis its worst clock cell reads 1.76% against release 1.0's 1.71%
-  (1.57% at sign-off), so it may come near the 1.6% limit at sign-off. Two changes for the next
-  rebuild wait on the branch `next-rebuild`: clock cells out of the bank channels' row ends (1.65%
-  on the same basis) and the ECO route below.
+  (1.57% at sign-off), so it may come near the 1.6% limit at sign-off. Commit 597f885 moves
+  clock cells out of the bank channels' row ends (1.65% on the same basis) and changes the ECO
+  route below; run 30 rebuilds the block with both.
 - The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
   review DR-6), the one row of `signoff/pending`.
 - Sign-off adds the specification's 3.5 mW a macro to the 6.17 mW that the kit's Liberty view
@@ -267,8 +275,8 @@ Open:
   first three iterations before they clear (runs 23, 24 and 26). The cause is found (run 28): the
   router reads the routed clock nets back without the taper at their pins and checks them at the
   tree builder's double spacing, and its first three iterations may not reroute them. The fix
-  (the rule off on routed nets for the ECO's route) was tried on a cut of the die only and is on
-  `next-rebuild`.
+  (the rule off on routed nets for the ECO's route) was tried on a cut of the die, and is in the
+  flow from commit 597f885.
 - Release 1.0's routed setup was 15.7 ps worse than the estimate at global route. With the new
   tree, run 29 routed at +22.19 ps against +21.67 ps at global route.
 - The testbench's idle monitor judges `apb_prdata` outside a successful read, all three APB
