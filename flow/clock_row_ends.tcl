@@ -4,9 +4,10 @@
 # the row's end, so the last cells of the row are fed from one side only. A tree buffer there
 # switching at every edge read the block's worst clock-cell drop (release 1.1 trial B on the IR
 # trial basis: 1.76% VDD at a level-3 BUFx12 east of the last strap pair beside bank 5). Every
-# clock cell whose centre lies beyond the outermost M5 strap pair of its row, with a macro ahead
-# of it within 10 um in that row, moves to the middle between the last two pairs. The move is 2 to
-# 4 um, so the arrivals change by under a picosecond; detailed_placement legalizes after.
+# clock cell whose centre lies beyond the last M5 strap pair before a macro within 10 um in its
+# row, at either end of the row's segment, moves to the middle between the last two pairs. The
+# move is 2 to 4 um, so the arrivals change by under a picosecond; detailed_placement legalizes
+# after.
 
 set row_ends_block [ord::get_db_block]
 set row_ends_dbu [$row_ends_block getDbUnitsPerMicron]
@@ -57,27 +58,36 @@ proc row_ends_pairs {straps ylo yhi dbu} {
   return $pairs
 }
 
-# a macro (its halo not counted) in the row within reach east (+1) or west (-1) of x
-proc row_ends_macro_ahead {block x ylo yhi side reach} {
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "BLOCK"} {
+# edge of the nearest macro in the row within reach east (+1) or west (-1) of x, or none
+proc row_ends_macro_edge {macros x ylo yhi side reach} {
+  set edge ""
+  foreach macro $macros {
+    lassign $macro x0 x1 y0 y1
+    if {$y1 <= $ylo || $y0 >= $yhi} {
       continue
     }
-    set box [$inst getBBox]
-    if {[$box yMax] <= $ylo || [$box yMin] >= $yhi} {
-      continue
+    if {$side > 0} {
+      set distance [expr {$x0 - $x}]
+      set candidate $x0
+    } else {
+      set distance [expr {$x - $x1}]
+      set candidate $x1
     }
-    if {$side > 0 && [$box xMin] >= $x && [$box xMin] - $x <= $reach} {
-      return 1
-    }
-    if {$side < 0 && [$box xMax] <= $x && $x - [$box xMax] <= $reach} {
-      return 1
+    if {$distance >= 0 && $distance <= $reach && ($edge eq "" || abs($candidate - $x) < abs($edge - $x))} {
+      set edge $candidate
     }
   }
-  return 0
+  return $edge
 }
 
 set row_ends_straps [row_ends_straps $row_ends_block]
+set row_ends_macros {}
+foreach inst [$row_ends_block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    lappend row_ends_macros [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
 set row_ends_row [lindex [$row_ends_block getRows] 0]
 set row_ends_step [[$row_ends_row getSite] getWidth]
 set row_ends_origin [lindex [$row_ends_row getOrigin] 0]
@@ -95,13 +105,32 @@ foreach inst $row_ends_cells {
   if {[llength $pairs] < 2} {
     continue
   }
+  # The row's segment ends at the macro, so only the pairs on the cell's side of it count.
   set target ""
-  if {$centre > [lindex $pairs end 1] && \
-    [row_ends_macro_ahead $row_ends_block $centre $ylo $yhi 1 [expr {10 * $row_ends_dbu}]]} {
-    set target [expr {([lindex $pairs end 0] + [lindex $pairs end-1 1]) / 2}]
-  } elseif {$centre < [lindex $pairs 0 0] && \
-    [row_ends_macro_ahead $row_ends_block $centre $ylo $yhi -1 [expr {10 * $row_ends_dbu}]]} {
-    set target [expr {([lindex $pairs 0 1] + [lindex $pairs 1 0]) / 2}]
+  set reach [expr {10 * $row_ends_dbu}]
+  set edge [row_ends_macro_edge $row_ends_macros $centre $ylo $yhi 1 $reach]
+  if {$edge ne ""} {
+    set segment {}
+    foreach pair $pairs {
+      if {[lindex $pair 1] <= $edge} {
+        lappend segment $pair
+      }
+    }
+    if {[llength $segment] >= 2 && $centre > [lindex $segment end 1]} {
+      set target [expr {([lindex $segment end 0] + [lindex $segment end-1 1]) / 2}]
+    }
+  }
+  set edge [row_ends_macro_edge $row_ends_macros $centre $ylo $yhi -1 $reach]
+  if {$target eq "" && $edge ne ""} {
+    set segment {}
+    foreach pair $pairs {
+      if {[lindex $pair 0] >= $edge} {
+        lappend segment $pair
+      }
+    }
+    if {[llength $segment] >= 2 && $centre < [lindex $segment 0 0]} {
+      set target [expr {([lindex $segment 0 1] + [lindex $segment 1 0]) / 2}]
+    }
   }
   if {$target eq ""} {
     continue
