@@ -1,0 +1,50 @@
+Run 30: release 1.1 rebuild with the ECO route change
+======================================================
+
+Run 30 is ``make signoff SIGNOFF_FLAGS=--record`` on a fresh clone of commit 597f885, from an
+empty build folder at 12 threads, with no other checkout beside it. It started at 09:28. Commit
+597f885 adds two changes to run 29's flow: the ECO routes with the tree builder's double-spacing
+rule taken off the routed nets (run 28), and clock cells move out of the bank channels' row ends.
+
+Row ends: the move did nothing
+------------------------------
+
+The clock-tree stage printed
+
+.. code-block:: text
+
+   [INFO FLW-0723] clock_row_ends: 0 of 1533 clock cells moved off the bank channels' row ends.
+
+The script took the last M5 strap pair of the whole row, and a channel row goes on past the macro
+with straps on its far side, so no cell ever stood beyond it. Run 30's database is therefore
+run 29's to the end of detailed routing: the clock-tree and global-route figures are equal (2,735
+hold cells, setup +21.67 ps and hold +6.03 ps at global route, no overflow), and the detailed
+router's first iterations read the same 23,536 and 3,996 markers.
+
+Commit c9ea04c ends the row's segment at the macro edge and takes the last pair before it, and
+collects the macro boxes once (7 s on the whole die, where the first fix took 11 min). Trial 31
+ran it on run 30's placement to global route (same keys, 12 threads, at low priority beside run
+30's router):
+
+.. list-table:: run 30 (597f885) and trial 31 (c9ea04c) from the same placement
+   :header-rows: 1
+
+   * - figure
+     - run 30
+     - trial 31
+   * - clock cells moved off the row ends
+     - 0
+     - 95 of 1,533
+   * - hold cells: functional / capture / shift / global route
+     - 1,453 / 770 / 6 / 506
+     - 1,448 / 740 / 5 / 203
+   * - hold cells after global route
+     - 2,735
+     - 2,396
+   * - global route: setup / hold, overflow, wirelength
+     - +21.67 / +6.03 ps, 0, 681,615 um
+     - +16.92 / +6.02 ps, 0, 680,334 um
+
+The gated registers (-17.5 to +44.7 ps from the free mean at SS), the port registers and the bank
+leads read the same in both, since the moves are 2 to 4 um. Global route's hold repair added 303
+fewer cells, and its setup repair stopped 4.8 ps lower. Trial 31 is the flow of the next rebuild.
