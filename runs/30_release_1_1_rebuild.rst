@@ -48,3 +48,29 @@ ran it on run 30's placement to global route (same keys, 12 threads, at low prio
 The gated registers (-17.5 to +44.7 ps from the free mean at SS), the port registers and the bank
 leads read the same in both, since the moves are 2 to 4 um. Global route's hold repair added 303
 fewer cells, and its setup repair stopped 4.8 ps lower. Trial 31 is the flow of the next rebuild.
+
+Clock-cell drop on the trial basis
+----------------------------------
+
+``make ir-trial-tree`` solved both clock-tree databases with the virus SAIF of trial 31's own
+``make check-power-ratio`` run (standard cells 41.42 mW virus and 29.13 mW sustained, ratio 1.422,
+clock network 7.08 mW, TT, placement estimate). On this basis release 1.0 read 1.71% VDD and sign-off
+read it at 1.57% (run 28).
+
+.. code-block:: text
+
+   run 30:   VDD worst 1.76% at clkbuf_3_7_0_core_clock (BUFx12) at (71.44, 126.77), west of bank 5
+             VSS worst 1.52% at clkbuf_leaf_125_core_clock (BUFx8), west of bank 7
+   trial 31: VDD clkbuf_6_56__f_core_clock (BUFx12): 1.64% (11.5 mV)
+             VDD clkbuf_3_7_0_core_clock (BUFx12): 1.62% (11.3 mV), now at (67.88, 126.63)
+             VDD clkbuf_leaf_332_core_clock (BUFx8): 1.60% (11.2 mV)
+             VSS worst 1.50% at clkbuf_leaf_125_core_clock
+
+Scaled by release 1.0's ratio of sign-off to this basis (0.918), run 30's tree would read about
+1.62% at sign-off, over the specification's 1.6% at virus power, and trial 31's about 1.51%
+(estimates). The move took the worst buffer off the row end, but it now stands 1.4 um from a
+second BUFx12 of the same branch point (``clkbuf_6_56__f_core_clock`` went from 1.60% to 1.64%),
+and a BUFx8 leaf sits within 1 um. The three cells draw from the same M1 and M2 rails between two
+strap pairs, and the bump-to-M9 step alone is 1.23% there. Spreading the branch point's buffers
+over more rows of the channel, instead of moving them along one row, is the next fix; it was not
+tried in this session.
