@@ -71,6 +71,25 @@ Scaled by release 1.0's ratio of sign-off to this basis (0.918), run 30's tree w
 (estimates). The move took the worst buffer off the row end, but it now stands 1.4 um from a
 second BUFx12 of the same branch point (``clkbuf_6_56__f_core_clock`` went from 1.60% to 1.64%),
 and a BUFx8 leaf sits within 1 um. The three cells draw from the same M1 and M2 rails between two
-strap pairs, and the bump-to-M9 step alone is 1.23% there. Spreading the branch point's buffers
-over more rows of the channel, instead of moving them along one row, is the next fix; it was not
-tried in this session.
+strap pairs, and the bump-to-M9 step alone is 1.23% there. 
+Two faults of the move showed on trial 31's database. The legalizer put 40 of the moved cells
+back, since a moved cell landed on other cells and its old sites were the nearest free ones.
+And the cells of one branch point stay within 2 um of each other. The script now moves a cell
+only to free sites (between the last two strap pairs, or the two before), and it spreads the
+large clock buffers (BUFx8 and BUFx12) of the channels: each keeps one strap pitch across and
+three rows up or down from the others, and one too close moves by an even number of rows, so
+that it keeps its orientation. Applied again to trial 31's clock-tree database and legalized:
+
+.. code-block:: text
+
+   [INFO FLW-0723] clock_row_ends: 38 of 1533 clock cells moved off the bank channels' row ends, 2 left for want of a free spot.
+   [INFO FLW-0724] clock_row_ends: 42 of 207 large clock buffers in the channels spread over other rows, 4 left for want of a free spot.
+   VDD clkbuf_3_7_0_core_clock (BUFx12_ASAP7_75t_L): 1.62% (11.3 mV)
+   VDD clkbuf_leaf_332_core_clock (BUFx8_ASAP7_75t_L): 1.60% (11.2 mV)
+   VSS: worst 1.50% at clkbuf_leaf_125_core_clock
+
+The legalizer then moved 8 of the 80 cells by up to 1 um. The worst clock cell fell from 1.64% to
+1.62% on the trial basis (about 1.49% at sign-off by release 1.0's ratio, an estimate). Most of
+the drop there is the grid's: the bump-to-M9 step alone is 1.23% beside bank 5, so moving cells
+within the channel gains little more, and what is left belongs to the grid. This version has not
+run inside the flow; the next rebuild runs it.
