@@ -19,13 +19,15 @@ stand in three columns of four. It is drawn by `scripts/placement_image.py`.
 **Release 1.0 is signed off; this commit's clock tree is not yet.** From commit b0c5c56 on, the
 flow builds the clock tree of release 1.1 (plan, Clock tree): 1,533 clock cells instead of 3,910,
 no dummy loads or delay stages, gates re-hung on the register tree, scan chains in clock-leaf
-order, and about 2,700 hold cells after global routing instead of 5,445 (run 28, trials to global
-routing from run 26's placement). `make signoff` of b0c5c56 from an empty build folder (run 29,
-`runs/29_release_1_1_rebuild.rst`) repeated those figures, routed clean with setup +22.19 ps on
-the extracted wires (release 1.0: +2.09 ps), and its ECO added 154 delay cells (2,889 hold and
-delay cells in all against release 1.0's 5,553). Its ECO route, sign-off and own checks have
-not yet ended, so the figures below are still release 1.0's, and release 1.0 is rebuilt from
-its commit (section Release 1.0).
+order, and about 2,700 hold cells after global routing instead of 5,445 (run 28). Run 29
+(`make signoff` of b0c5c56 from an empty build folder) routed it clean with setup +22.19 ps on
+the extracted wires (release 1.0: +2.09 ps), and run 30 (597f885) repeats it through detailed
+routing with a new ECO route (`runs/30_release_1_1_rebuild.rst`). On the project's IR trial basis its
+worst clock cell reads 1.76% VDD, which scales to about 1.62% at sign-off, over the 1.6% limit
+(estimate), so commit 0e454b9 moves clock cells off the bank channels' row ends and spreads the
+channels' large clock buffers (1.62% on the same basis, about 1.49% at sign-off, estimate;
+`runs/30_release_1_1_rebuild.rst`). No `make signoff` of that flow has run yet, so the figures
+below are still release 1.0's, and release 1.0 is rebuilt from its commit (section Release 1.0).
 
 **Release 1.0.** Run 26 (`runs/26_signoff_pass.rst`) ran `make signoff` from an
 empty build folder on a clean checkout of commit a484f3a at 12 threads: synthesis, floorplan,
@@ -249,21 +251,21 @@ Changed from commit b0c5c56 on (release 1.1's clock tree, runs 27 to 29; not yet
 - The memory BIST and power runs no longer pass `+scan_out_unchecked`.
 - `make clock-census` and `make ir-trial-tree` judge a tree before routing.
 
-Changed in commit 597f885 (run 30, the rebuild for release 1.1):
-- Clock cells beyond the last M5 strap pair of a channel row beside a macro move to the middle of
-  the last two pairs (`flow/clock_row_ends.tcl`; on the IR trial basis the worst clock cell of
-  trial B's tree went from 1.76% to 1.65% VDD, run 28).
+Changed in commits 597f885, c9ea04c and 0e454b9 (runs 30 and 31):
 - The ECO takes the tree builder's double-spacing rule off the routed nets for its route and puts
   it back after (`flow/eco.tcl`; on a cut of run 26's ECO database the first iteration read 42
   markers against 1,016, run 28).
+- Clock cells beyond the last M5 strap pair before a macro in a channel row move to free sites
+  between the last strap pairs, and the channels' BUFx8 and BUFx12 keep one strap pitch and three
+  rows from each other (`flow/clock_row_ends.tcl`). 597f885's first version moved no cell in run
+  30; c9ea04c's moved 95 at the clock-tree stage of trial 31, but the legalizer put many back.
 
 Open:
-- Release 1.1's tree has not been signed off: run 29's ECO, sign-off and own checks had not ended
-  at this commit. Its hold and delay cells come to 2,889 with the ECO's, over the 2,776 aimed at.
-  On the project's trial basis its worst clock cell reads 1.76% against release 1.0's 1.71%
-  (1.57% at sign-off), so it may come near the 1.6% limit at sign-off. Commit 597f885 moves
-  clock cells out of the bank channels' row ends (1.65% on the same basis) and changes the ECO
-  route below; run 30 rebuilds the block with both.
+- Release 1.1's tree has not been signed off. Run 30 (597f885) repeats run 29 through detailed
+  routing, since its row-end move moved no cell; its ECO, sign-off and own checks had not ended
+  at this commit. Its hold and delay cells come to about 2,900 with the ECO's, over the 2,776
+  aimed at; trial 31 (c9ea04c) ended global routing with 2,396 against 2,735, setup +16.92 ps.
+  The next rebuild is `make signoff` of 0e454b9 or later from an empty build folder.
 - The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
   review DR-6), the one row of `signoff/pending`.
 - Sign-off adds the specification's 3.5 mW a macro to the 6.17 mW that the kit's Liberty view
