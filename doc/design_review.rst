@@ -255,9 +255,9 @@ does not exist yet is marked pending.
      - On the trial basis trial B's worst clock cell reads 1.76% against
        release 1.0's 1.71% (1.57% at sign-off), so it may come near the limit
        at sign-off. Moving clock cells out of the channel row ends brings it
-       to 1.65% on that basis (``flow/clock_row_ends.tcl``, in run 30).
+       to 1.64% on that basis (``flow/clock_row_ends.tcl``, trial 31).
        Each rail is judged alone, against the 0.7 V supply.
-     - run 30, ``make check-clock-cell-drop``; run 28
+     - runs 28 and 30, ``make ir-trial-tree``; ``make check-clock-cell-drop`` at the next sign-off
    * - R4-8
      - Hold is worked only at the fast corner, while a scan link or a short
        path between a gate 18 ps early and one 45 ps late at SS sees 63 ps of

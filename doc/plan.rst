@@ -825,13 +825,10 @@ the clock-cell script on sign-off's voltage files.
 
 Release 1.1's tree leaves tree buffers in those channel rows. After the tree is
 built, a clock cell that stands beyond the last M5 strap pair before a macro
-moves to free sites between the last pairs, since the end of such a row is fed
-from one side only. The BUFx8 and BUFx12 of a channel keep one strap pitch
-across and three rows up or down from each other, so that no two of them draw
-on the same rails between two strap pairs. On the project's IR trial basis
-this took the worst clock cell from 1.76% to 1.62% (run 30's record, an
-estimate). The rest is the grid's, since the bump-to-M9 step alone is 1.23%
-beside bank 5.
+moves to the middle of the last two pairs, since the end of such a row is fed
+from one side only. On the project's IR trial basis this took the worst clock
+cell from 1.76% to 1.64% (run 30's record, an estimate). The rest is the
+grid's, since the bump-to-M9 step alone is 1.23% beside bank 5.
 
 Cell count
 ~~~~~~~~~~

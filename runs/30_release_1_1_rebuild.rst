@@ -93,3 +93,18 @@ The legalizer then moved 8 of the 80 cells by up to 1 um. The worst clock cell f
 the drop there is the grid's: the bump-to-M9 step alone is 1.23% beside bank 5, so moving cells
 within the channel gains little more, and what is left belongs to the grid. This version has not
 run inside the flow; the next rebuild runs it.
+
+Trial 32 ran that version inside the flow from run 30's placement to global route (commit
+0e454b9, at low priority beside run 30's router and a CI run):
+
+.. code-block:: text
+
+   [INFO FLW-0723] clock_row_ends: 92 of 1533 clock cells moved off the bank channels' row ends, 3 left for want of a free spot.
+   [INFO FLW-0724] clock_row_ends: 33 of 207 large clock buffers in the channels spread over other rows, 5 left for want of a free spot.
+
+The clock-tree stage added 1,444 / 721 / 9 hold cells (trial 31: 1,448 / 740 / 5), but global
+routing then added 1,029 where trial 31's added 203, so trial 32 ended with 3,203 hold cells
+against 2,396, with setup +20.81 ps and hold +5.02 ps. The moves reach up to 16 rows and into the
+strap interval before the last, which shifts branches that the clock-tree stage balanced, and the
+hold cells were not classified. A gain of 0.02 points of drop does not pay for 800 hold cells, so
+the flow goes back to c9ea04c's move, and the spread is not adopted.

@@ -62,3 +62,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 29,detailed route,22.19,,0.40,,0,,b0c5c56,2 h 1 min at 12 threads on a shared machine; markers 23536 / 3996 / 3190 / 310 / 42 / 11 / 10 / 10 / 0; slacks as the finish report and the ECO session read them; the ECO added 154 delay cells
 30,global route,21.67,,6.03,0,,,597f885,make signoff from a fresh clone of 597f885 with an empty build folder at 12 threads; the row-end move moved no cell (script fault); equal to run 29
 31,global route,16.92,,6.02,0,,,c9ea04c,trial from run 30's placement; row-end move fixed: 95 clock cells moved; 2396 hold cells (2735 in run 30); wirelength 680334 um
+32,global route,20.81,,5.02,0,,,0e454b9,trial from run 30's placement; row-end move to free sites and large clock buffers spread over rows; 3203 hold cells (1029 added at global route); not adopted

@@ -24,9 +24,8 @@ order, and about 2,700 hold cells after global routing instead of 5,445 (run 28)
 the extracted wires (release 1.0: +2.09 ps), and run 30 (597f885) repeats it through detailed
 routing with a new ECO route (`runs/30_release_1_1_rebuild.rst`). On the project's IR trial basis its
 worst clock cell reads 1.76% VDD, which scales to about 1.62% at sign-off, over the 1.6% limit
-(estimate), so commit 0e454b9 moves clock cells off the bank channels' row ends and spreads the
-channels' large clock buffers (1.62% on the same basis, about 1.49% at sign-off, estimate;
-`runs/30_release_1_1_rebuild.rst`). No `make signoff` of that flow has run yet, so the figures
+(estimate), so commit c9ea04c moves clock cells off the bank channels' row ends (1.64% on the same
+basis, about 1.51% at sign-off, estimate; `runs/30_release_1_1_rebuild.rst`). No `make signoff` of that flow has run yet, so the figures
 below are still release 1.0's, and release 1.0 is rebuilt from its commit (section Release 1.0).
 
 **Release 1.0.** Run 26 (`runs/26_signoff_pass.rst`) ran `make signoff` from an
@@ -251,21 +250,22 @@ Changed from commit b0c5c56 on (release 1.1's clock tree, runs 27 to 29; not yet
 - The memory BIST and power runs no longer pass `+scan_out_unchecked`.
 - `make clock-census` and `make ir-trial-tree` judge a tree before routing.
 
-Changed in commits 597f885, c9ea04c and 0e454b9 (runs 30 and 31):
+Changed from commit 597f885 on (runs 30 to 32):
 - The ECO takes the tree builder's double-spacing rule off the routed nets for its route and puts
   it back after (`flow/eco.tcl`; on a cut of run 26's ECO database the first iteration read 42
   markers against 1,016, run 28).
-- Clock cells beyond the last M5 strap pair before a macro in a channel row move to free sites
-  between the last strap pairs, and the channels' BUFx8 and BUFx12 keep one strap pitch and three
-  rows from each other (`flow/clock_row_ends.tcl`). 597f885's first version moved no cell in run
-  30; c9ea04c's moved 95 at the clock-tree stage of trial 31, but the legalizer put many back.
+- Clock cells beyond the last M5 strap pair before a macro in a channel row move to the middle of
+  the last two pairs (`flow/clock_row_ends.tcl`). 597f885's first version moved no cell in run
+  30; c9ea04c's moved 95 at the clock-tree stage of trial 31. A later version that also spread
+  the channels' large clock buffers over rows (trial 32) cost 800 more hold cells for 0.02 points
+  of drop and was taken out again.
 
 Open:
 - Release 1.1's tree has not been signed off. Run 30 (597f885) repeats run 29 through detailed
   routing, since its row-end move moved no cell; its ECO, sign-off and own checks had not ended
   at this commit. Its hold and delay cells come to about 2,900 with the ECO's, over the 2,776
   aimed at; trial 31 (c9ea04c) ended global routing with 2,396 against 2,735, setup +16.92 ps.
-  The next rebuild is `make signoff` of 0e454b9 or later from an empty build folder.
+  The next rebuild is `make signoff` of this commit from an empty build folder.
 - The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
   review DR-6), the one row of `signoff/pending`.
 - Sign-off adds the specification's 3.5 mW a macro to the 6.17 mW that the kit's Liberty view
