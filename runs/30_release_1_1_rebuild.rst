@@ -108,3 +108,38 @@ against 2,396, with setup +20.81 ps and hold +5.02 ps. The moves reach up to 16 
 strap interval before the last, which shifts branches that the clock-tree stage balanced, and the
 hold cells were not classified. A gain of 0.02 points of drop does not pay for 800 hold cells, so
 the flow goes back to c9ea04c's move, and the spread is not adopted.
+
+Detailed route and the ECO route
+--------------------------------
+
+Run 30's detailed route ended clean after nine iterations with run 29's marker counts, but took
+4 h 31 min at 12 threads (46 h of processor time; run 26 took 1 h 20 min and run 29 2 h 1 min on
+earlier machines), so this machine routes the block about three times slower. A full ``make
+signoff`` then takes longer than one session here.
+
+The ECO found no miss on the routed wires and put 154 delay cells ahead of hold endpoints with
+less than the margin, as in run 29. Its route is the first on the whole die with the trunk rule
+taken off the routed nets:
+
+.. code-block:: text
+
+   [INFO FLW-0709] ECO: the non-default rule taken off 440 nets for the route.
+   [ERROR DRT-1231] Pin u_read_sequencer.lane_instance_select\[0\]$_DFF_P_/SE does not have access point
+   [WARNING FLW-0708] ECO round 1: no access point on pins of 1 cells; 5 of their nets routed again.
+   [INFO DRT-0199]   Number of violations = 238.
+
+.. list-table:: markers after the ECO route's first iteration
+   :header-rows: 1
+
+   * - run
+     - markers
+   * - run 26 (release 1.0)
+     - 2,497
+   * - run 29 (same database, trunk rule kept)
+     - 8,537
+   * - run 30
+     - 238
+
+The access retry of ``flow/eco.tcl`` mended the one pin that lost its access point. The timing
+and crosstalk of the new wires beside clock wires at default spacing are judged by sign-off's
+extraction alone; no separate check was made.
