@@ -277,8 +277,8 @@ Open:
   first three iterations before they clear (runs 23, 24 and 26). The cause is found (run 28): the
   router reads the routed clock nets back without the taper at their pins and checks them at the
   tree builder's double spacing, and its first three iterations may not reroute them. The fix
-  (the rule off on routed nets for the ECO's route) was tried on a cut of the die, and is in the
-  flow from commit 597f885.
+  (the rule off on routed nets for the ECO's route) is in the flow from commit 597f885, and run
+  30's ECO route read 238 markers after its first iteration, against 8,537 in run 29.
 - Release 1.0's routed setup was 15.7 ps worse than the estimate at global route. With the new
   tree, run 29 routed at +22.19 ps against +21.67 ps at global route.
 - The testbench's idle monitor judges `apb_prdata` outside a successful read, all three APB
