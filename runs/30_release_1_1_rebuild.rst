@@ -143,3 +143,55 @@ taken off the routed nets:
 The access retry of ``flow/eco.tcl`` mended the one pin that lost its access point. The timing
 and crosstalk of the new wires beside clock wires at default spacing are judged by sign-off's
 extraction alone; no separate check was made.
+
+The ECO route did not end clean: after 238, 44 and 41 markers it held 34 from the fourth
+iteration to the 64th (21 shorts, 9 end-of-line keep-outs, 3 spacing and 1 end-of-line spacing,
+on signal nets across the die; ``eco_route_drc_1.rpt``). Release 1.0's ECO route reached 0. The
+stage does not judge the router's markers, and sign-off's ``drc`` and ``routing`` checks passed
+on the result, but the cause of the stuck markers was not found.
+
+Sign-off
+--------
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 18 items passed, 2012 s
+           fail slew/func/TT: 96.393 ps (at most 60), u_read_sequencer.lane_bank[30]$_DFF_P_/CLK; 703 of 11522 pins over
+   SIGNOFF FAIL flexe_slice (not signed off): 26 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed. Release 1.1's tree misses sign-off's clock slew limit at TT on 703
+register clock pins (96.4 ps against 60 ps), in all three modes. The leaves of the new tree drive
+up to 24 registers from a BUFx4 or BUFx6f (``flow/gate_clocks.tcl``), and the flow's own slew
+repair keeps away from the clock nets, so nothing before sign-off reads the clock slew at TT.
+The fix is in the leaf sizing (at most 60 ps at TT after extraction) and a check of clock slew at
+the clock-tree stage; it was not made in this session. The figures of this run, which are not
+signed off:
+
+.. list-table:: sign-off figures, release 1.0 (run 26) and run 30
+   :header-rows: 1
+
+   * - figure
+     - run 26
+     - run 30
+   * - verdict
+     - SIGNOFF PASS, 28 passed
+     - SIGNOFF FAIL, 26 passed, clocks failed (clock slew)
+   * - setup, func SS / hold, func FF
+     - +14.46 / +5.35 ps
+     - +22.29 / +5.68 ps
+   * - clock network power at virus (TT)
+     - 12.20 mW
+     - 8.17 mW
+   * - standard-cell power at virus (TT), total less macros
+     - 25.38 mW
+     - 21.36 mW (137.45 less 116.09)
+   * - IR drop, worst, at virus power
+     - 1.72% VDD
+     - 1.71%
+   * - hold and ECO delay cells
+     - 5,553
+     - 2,889 (2,735 + 154)
+
+``--record`` wrote ``runs/signoff.csv`` in run 30's clone; it is not carried into the repository,
+since the run did not sign off. The project's own checks (clock-cell drop among them) were still
+running at the end of the session and have no result here.

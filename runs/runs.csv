@@ -64,3 +64,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 31,global route,16.92,,6.02,0,,,c9ea04c,trial from run 30's placement; row-end move fixed: 95 clock cells moved; 2396 hold cells (2735 in run 30); wirelength 680334 um
 32,global route,20.81,,5.02,0,,,0e454b9,trial from run 30's placement; row-end move to free sites and large clock buffers spread over rows; 3203 hold cells (1029 added at global route); not adopted
 30,detailed route,,,,,0,,597f885,4 h 31 min at 12 threads (about three times run 26's); markers as run 29; ECO route without the trunk rule: 238 markers after its first iteration (run 29: 8537)
+30,sign-off,22.29,,5.68,,,,597f885,SIGNOFF FAIL: clocks (clock slew 96.4 ps at TT against 60 on 703 of 11522 clock pins); 26 passed; ECO route held 34 markers from iteration 4 to 64; clock power 8.17 mW; standard cells 21.36 mW
