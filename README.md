@@ -261,9 +261,13 @@ Changed from commit 597f885 on (runs 30 to 32):
   of drop and was taken out again.
 
 Open:
-- Release 1.1's tree has not been signed off. Run 30 (597f885) repeats run 29 through detailed
-  routing, since its row-end move moved no cell; its ECO, sign-off and own checks had not ended
-  at this commit. Its hold and delay cells come to about 2,900 with the ECO's, over the 2,776
+- Release 1.1's tree has not been signed off. Run 30 (597f885, a `make signoff` from an empty
+  build folder) ended `SIGNOFF FAIL` with 26 checks passed and `clocks` failed: clock slew at TT
+  of 96.4 ps against 60 ps on 703 of 11,522 register clock pins, behind the new tree's BUFx4 and
+  BUFx6f leaves of up to 24 registers. Its setup was +22.29 ps, hold +5.68 ps, clock power
+  8.17 mW and standard-cell power 21.36 mW (`runs/30_release_1_1_rebuild.rst`). The leaf sizing
+  must change before the next rebuild. Its ECO route also held 34 markers from its fourth
+  iteration on, with the cause not found. Its hold and delay cells come to about 2,900 with the ECO's, over the 2,776
   aimed at; trial 31 (c9ea04c) ended global routing with 2,396 against 2,735, setup +16.92 ps.
   The next rebuild is `make signoff` of this commit from an empty build folder.
 - The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
