@@ -138,7 +138,7 @@ signoff-early: $(RESULTS)/3_3_place_gp.odb
 # ORFS builds the tree and repairs the functional mode (POST_CTS_TCL). Hold is then repaired in
 # capture and shift mode, each in a session of its own. Setup after those buffers is left to the
 # repair at global routing.
-CTS_FILES := flow/pre_cts.tcl flow/gate_clocks.tcl flow/bank_clocks.tcl flow/port_clocks.tcl flow/scan_order.tcl flow/clock_cells.tcl flow/clock_row_ends.tcl flow/post_cts.tcl flow/hold_cells.tcl flow/repair_test_hold.tcl \
+CTS_FILES := flow/pre_cts.tcl flow/gate_clocks.tcl flow/bank_clocks.tcl flow/port_clocks.tcl flow/scan_order.tcl flow/clock_cells.tcl flow/clock_row_ends.tcl flow/clock_slew.tcl flow/post_cts.tcl flow/hold_cells.tcl flow/repair_test_hold.tcl \
 	flow/test_clock_gates.tcl
 CTS_KEY := $(PLACE_KEY)-$(call hash,$(CTS_FILES))
 $(eval $(call key_rule,cts,$(CTS_KEY)))
@@ -161,7 +161,9 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(RESULTS)/cts.key
 .PHONY: clock-report
 clock-report: $(RESULTS)/4_cts.odb
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_report.tcl RUN_LOG_NAME_STEM=4_4_clock_report REPORT_INPUT=4_cts.odb
-	@grep 'FLW-062' $(WORK_HOME)/logs/asap7/flexe_slice/base/4_4_clock_report.log
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/clock_slew_report.tcl RUN_LOG_NAME_STEM=4_5_clock_slew REPORT_INPUT=4_cts.odb \
+	  CORNERS= CORNER=TC
+	@grep 'FLW-062' $(WORK_HOME)/logs/asap7/flexe_slice/base/4_4_clock_report.log $(WORK_HOME)/logs/asap7/flexe_slice/base/4_5_clock_slew.log
 
 # Clock cells, insertion delay by branch and hold cells by the endpoint they serve, one figure a
 # line, so that two trials compare with diff. Without a SPEF the wires are estimated from the

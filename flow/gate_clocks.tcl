@@ -206,6 +206,11 @@ foreach gate $gates {
 }
 utl::info FLW 641 "[llength $gates] clock gates: $removed buffers below them taken out, $leaf_buffers leaf buffers placed."
 
+# Slew below the gates is repaired before their delays are read. A feed shared by several gates
+# is repaired at the end of the tree stage, since a split here would leave half its gates off
+# the tap that the feed is moved to.
+repair_clock_slew $clock_slew_limit centroid
+
 # register tree nets
 # Only nets with registers somewhere below them are taps. The tree that the builder made for the
 # gates alone is dropped once no gate hangs on it.

@@ -6,10 +6,15 @@ set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 
+# Clock slew is repaired twice: below the gates before they are balanced, and on the whole tree
+# once every branch hangs where it stays.
+source $::env(FLOW_DIR)/clock_slew.tcl
+set clock_slew_limit 55.0
 source $::env(FLOW_DIR)/gate_clocks.tcl
 source $::env(FLOW_DIR)/bank_clocks.tcl
 source $::env(FLOW_DIR)/port_clocks.tcl
 source $::env(FLOW_DIR)/scan_order.tcl
+repair_clock_slew $clock_slew_limit beside
 source $::env(FLOW_DIR)/clock_row_ends.tcl
 detailed_placement
 estimate_parasitics -placement
