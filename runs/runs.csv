@@ -65,3 +65,7 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 32,global route,20.81,,5.02,0,,,0e454b9,trial from run 30's placement; row-end move to free sites and large clock buffers spread over rows; 3203 hold cells (1029 added at global route); not adopted
 30,detailed route,,,,,0,,597f885,4 h 31 min at 12 threads (about three times run 26's); markers as run 29; ECO route without the trunk rule: 238 markers after its first iteration (run 29: 8537)
 30,sign-off,22.29,,5.68,,,,597f885,SIGNOFF FAIL: clocks (clock slew 96.4 ps at TT against 60 on 703 of 11522 clock pins); 26 passed; ECO route held 34 markers from iteration 4 to 64; clock power 8.17 mW; standard cells 21.36 mW
+33,clock tree,,,,,,,work tree before 3a32df0,trial from run 30's placement; clock slew repair with split halves at their centroids on the whole tree; root buffer split: mux slew 31 to 128 ps at SS and mean insertion 340.8 to 396.8 ps; TT clock slew estimate worst 41.0 ps; stopped at global route
+34,clock tree,,,,,,,work tree before 3a32df0,trial from run 30's placement; root kept from splitting; the whole-tree repair passed on one 125 ps net to its pass limit; stopped
+36,clock tree,27.63,0,4.30,,,,3a32df0,make signoff from a fresh clone with an empty build folder at 12 threads; clock slew repair: 284 gate leaves, 36 upsized, 37 splits; 1836 clock cells; TT clock slew estimate worst 41.0 ps, 0 pins over 45; hold cells 1577/757/2; setup -18.89 ps after the test-mode hold repair (census)
+36,global route,10.06,,6.06,0,,,3a32df0,345 hold cells added (2681 in all); wirelength 673787 um; worst path launched from a gated register behind the new leaf of the aligner's pointer gate

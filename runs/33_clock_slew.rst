@@ -1,0 +1,149 @@
+Runs 33 to 36: clock slew at the typical corner
+===============================================
+
+Run 30 failed sign-off on one item, clock-pin slew at the typical corner:
+
+.. code-block:: text
+
+   FAIL  clocks       15 of 18 items passed
+         fail slew/func/TT: 96.393 ps (at most 60), u_read_sequencer.lane_bank[30]$_DFF_P_/CLK; 703 of 11522 pins over
+
+The same pins fail in shift and capture, since the three modes share the tree. No stage of the
+flow read clock slew at TT, and release 1.0's tree of BUFx12 alone had never come near the limit.
+
+Diagnosis
+---------
+
+We read the slews on sign-off's own database and TT parasitics (its ``final.odb`` and
+``TT.spef``, TT libraries, the functional SDC) and named the driver of every pin over 60 ps:
+
+.. list-table:: run 30, register clock pins over 60 ps at TT, by driver
+   :header-rows: 1
+
+   * - driver
+     - pins
+     - what it is
+   * - ICGx1
+     - 657
+     - clock gates driving up to 12 registers directly, 73 of the 242 gates with 9 registers
+       (connection-table entries) and three gates driving four leaves (up to 119 ps)
+   * - BUFx6f
+     - 46
+     - gate leaves of 24 registers spread over up to 71 um, behind a BUFx12 trunk of 14 leaves
+       over 101 um (113 ps at the leaves' inputs)
+
+Above them, a BUFx4 feed of eight table gates spread over 136 um gave 219 ps at the gates' clock
+pins, and the bank feed net 172 ps at its six buffers. The same reading on run 30's clock-tree
+database, with the flow's placement estimate (clock wires at M5's resistance), came within 10% of
+the routed slews on 90% of the clock nets (median ratio 1.00), but the spread nets routed 1.3 to 2
+times slower than estimated: the trunk 113 ps against 56, the feed 219 against 121, the 24-register
+leaf 96 against 58. At the slow corner, which is the only one the flow times, the clock cells'
+slews are about 1.45 times the typical ones.
+
+Fix
+---
+
+``flow/clock_slew.tcl`` repairs clock slew on the slow corner's placement estimate against 55 ps
+(about 38 ps at TT), twice: below the gates right after their leaves are built, before the gates
+are balanced on the tree, and on the whole tree once every branch hangs where it stays. A net over
+the limit gets a BUFx6f leaf if a gate drives it, an upsized driver if it has fewer than four
+loads or its loads lie within 30 um, and otherwise is split in two halves. Only nets whose driver
+sees a good input slew are repaired in a pass, so slow nets are taken from the top down.
+``make clock-report`` now also prints clock-pin slew at TT on the placement estimate.
+
+Trial 33 (3a32df0's first version, from run 30's placement) placed halves of split nets at their
+centroids on the whole tree. The split reached the root buffer, whose new half stood at the end
+of a long wire on the clock mux's output: the mux's slew went from 31 to 128 ps at SS and the tree
+from 340.8 to 396.8 ps of mean insertion (SS). Trial 34 kept the root from splitting but still
+lengthened the nets above each split; its repair passed on the same 125 ps net until the pass
+limit, and it was stopped. Commit 3a32df0 therefore splits the whole tree with the new buffer
+beside the old one (the net above gains a pin and no wire), never splits a buffer fed by the
+clock mux, and reports what it cannot repair.
+
+Run 36
+------
+
+Run 36 is ``make signoff SIGNOFF_FLAGS=--record`` of commit 3a32df0 from a fresh clone with an
+empty build folder at 12 threads, started at 18:51. Its placement equals run 30's. The clock-tree
+stage printed
+
+.. code-block:: text
+
+   [INFO FLW-0752] Clock slew repair: 284 leaf buffers below gates, 0 buffers upsized, 17 nets split.
+   [INFO FLW-0643] Gated registers -13.2 to +47.4 ps from the free mean of 309.0 ps (slow, mean of each gate).
+   [INFO FLW-0751] Clock slew pass 7: 1 nets over 55 ps (slow, placement), worst 125.4 ps, 0 repaired.
+   [WARNING FLW-0753] Clock slew left over the limit: core_clock_bank_feed (BUFx16f_ASAP7_75t_L, 125.4 ps, no repair left).
+   [INFO FLW-0752] Clock slew repair: 0 leaf buffers below gates, 36 buffers upsized, 20 nets split.
+   [INFO FLW-0627] clock slew typical: 11522 register clock pins, worst 41.0 ps at u_group_aligner.read_pointer[7]$_DFF_P_/CLK, 0 over 60 ps, 0 over 45 ps (placement estimate)
+
+The net left over the limit is the bank feed, fed by the clock mux, whose loads are the banks'
+clock buffers; the banks' clock pins are not register pins, and release 1.0 and run 30 passed
+sign-off with it as it is.
+
+.. list-table:: clock-tree stage, census on the placement estimate (with derates)
+   :header-rows: 1
+
+   * - figure
+     - trial 31 (c9ea04c)
+     - run 36 (3a32df0)
+   * - clock cells
+     - 1,533
+     - 1,836 (BUFx6f 599, BUFx8 485, BUFx12 146, BUFx16f 3)
+   * - ``core_clk`` insertion SS mean, skew SS / FF
+     - 340.8 ps, 67.9 / 48.4 ps
+     - 323.1 ps, 101.9 / 55.4 ps
+   * - hold cells functional / capture / shift
+     - 1,448 / 740 / 5
+     - 1,577 / 757 / 2
+   * - worst setup after the test-mode hold repair
+     - +24.07 ps
+     - -18.89 ps
+
+The census reads setup after the two test-mode hold repairs, which time the capture and shift
+modes alone. The capture repair put a 127 ps (SS) delay cell on ``tx_strobe``, whose register
+then missed functional setup by about 19 ps. Global routing's functional repair recovered it:
+
+.. list-table:: global route
+   :header-rows: 1
+
+   * - figure
+     - trial 31
+     - run 36
+   * - setup / hold
+     - +16.92 / +6.02 ps
+     - +10.06 / +6.06 ps
+   * - hold cells added / in all
+     - 203 / 2,396
+     - 345 / 2,681
+   * - overflow, wirelength
+     - 0, 680,334 um
+     - 0, 673,787 um
+
+Run 36's worst path at global route starts at an aligner read pointer. Its gate drove four leaves
+spread over the aligner, over 55 ps at SS, so the repair put a BUFx6f between the gate and its
+leaves. The launch then arrives 362.7 ps after the clock source against 277 ps at the capturing
+bank address register. That extra level is what the slew fix costs in setup: the gated registers
+sit -13.2 to +47.4 ps from the free mean, as before, but the latest gates now carry an extra
+35 ps of their own delay, which the tap search cannot fully meet.
+
+Power on the project's own basis (``make check-power-ratio`` and ``scripts/power_breakdown.py``
+on the clock-tree database, TT, placement estimate; the SRAMs' typical-only Liberty view, so
+estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - trial 31
+     - run 36
+   * - standard cells, virus / sustained
+     - 41.42 / 29.13 mW
+     - 41.78 / 29.42 mW
+   * - virus to sustained
+     - 1.422
+     - 1.420
+   * - clock network
+     - 7.08 mW
+     - 7.35 mW
+
+Run 36's detailed routing started at 20:02.
