@@ -260,7 +260,19 @@ Changed from commit 597f885 on (runs 30 to 32):
   the channels' large clock buffers over rows (trial 32) cost 800 more hold cells for 0.02 points
   of drop and was taken out again.
 
+Changed from commit 3a32df0 on (runs 33 to 36, `runs/33_clock_slew.rst`):
+- The tree is held to 55 ps of clock slew at the slow corner on the placement estimate
+  (`flow/clock_slew.tcl`), below the gates before they are balanced and on the whole tree at the
+  end of the clock-tree stage: a gate over the limit gets one more leaf, a buffer is upsized or
+  split by place. `make clock-report` also prints clock-pin slew at TT on the placement estimate
+  (run 36: worst 41.0 ps, none over 45 ps).
+
 Open:
+- Run 36 (3a32df0, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build
+  folder at 12 threads) is the rebuild for release 1.1. At global route it read setup +10.06 ps,
+  hold +6.06 ps, no overflow and 2,681 hold cells. Its setup at global route is 6.9 ps below
+  trial 31's, since the new leaf below the aligner's pointer gate makes its registers launch
+  late, so sign-off setup may fall short of release 1.0's +14.46 ps.
 - Release 1.1's tree has not been signed off. Run 30 (597f885, a `make signoff` from an empty
   build folder) ended `SIGNOFF FAIL` with 26 checks passed and `clocks` failed: clock slew at TT
   of 96.4 ps against 60 ps on 703 of 11,522 register clock pins, behind the new tree's BUFx4 and
