@@ -6,7 +6,8 @@ work by working concrete cases through it. DR-1 to DR-11 are the findings on
 the architecture, R2-1 to R2-4 those on the plan with its floorplan and
 budgets, R3-1 to R3-6 those on the revised power grid, and R4-1 to R4-6
 those on the rebuilt clock tree of release 1.1 (R4-7 to R4-10 from a second
-review of the section as the trials left it). The reviewers of the last two
+review of the section as the trials left it, R4-11 to R4-16 from a third, of
+its clock slew repair). The reviewers of the last two
 had only the statement of work and the plan.
 Each row gives the failing case, the fix now in the design and what covers
 it. A testbench run is named by its ``+test`` name. A run of the flow that
@@ -287,3 +288,62 @@ does not exist yet is marked pending.
        the egress lanes 17 ps of their 168 ps, which still pass.
      - sign-off port budgets, run 29
 
+   * - R4-11
+     - The 55 ps limit at SS on the placement estimate is about 38 ps at TT
+       for the cells, but the wire's share does not scale with the corner,
+       and nets spread over 70 um or more routed up to twice their estimate
+       (run 30). A 120 um net at 55 ps could route to about 76 ps at TT.
+     - high
+     - No change before run 36, whose sign-off reads routed clock slew at TT
+       on every register clock pin. If it fails, the next tree bounds the
+       spread of every clock net (about 60 um) instead of its estimated slew.
+     - run 36 sign-off, clocks (pending)
+   * - R4-12
+     - Upsizing, or a split with the new half beside the old driver, cannot
+       repair a net whose slew is mostly wire, and the repair has no step
+       after BUFx16f.
+     - medium
+     - The split beside the driver stays on the whole tree, because halves
+       placed at their centroids lengthened the nets above up to the root in
+       trials 33 and 34. A net left over the limit is printed (FLW-0753);
+       run 36 left one, the bank feed, whose loads are bank clock buffers.
+     - runs 33 to 36; run 36 sign-off (pending)
+   * - R4-13
+     - ICGx1 cannot drive 9 registers over 20 um within the limit (about
+       120 ps at SS), so 284 gates took one more leaf. ICGx4 or ICGx5 have
+       the same clock-pin capacitance and would drive them with less delay.
+     - high
+     - No change. The plan fixes the gate wrapper's cell as ICGx1, so the
+       leaf stays, and its delay is inside the gate's own delay that step 3
+       balances.
+     - run 36 clock-tree stage, FLW-0752
+   * - R4-14
+     - A gate that the tap search misses by 35 ps at SS clocks its registers
+       about 18 ps late at FF, which fails a scan link from another leaf and
+       costs setup on the paths it launches. The plan's table still showed
+       trial B's figures.
+     - high
+     - The miss shows as setup: run 36's worst path at global route (+10.06
+       ps) launches from the aligner's pointer gate behind its new leaf.
+       Hold cells repair the links. The figures of the new tree are in the
+       run 36 record.
+     - run 36, global route and sign-off (pending)
+   * - R4-15
+     - The shared BUFx4 feed of eight gates is over the limit and slower than
+       the 25 ps the tap search assumes, and the repair at the end of the
+       tree stage upsizes it after the gates are balanced, moving up to 96
+       registers earlier with nothing to balance them again.
+     - medium
+     - No change for run 36: its repair at the end upsized 36 buffers and
+       split 20 nets after balancing, and the clock report reads the gated
+       registers and port registers afterwards. A later tree should size the
+       feeds at their load before step 3.
+     - run 36 clock report
+   * - R4-16
+     - Upsizing the buffer fed by the clock mux loads the mux's output as a
+       split would, and nothing checks the mux output, whose cell synthesis
+       chose.
+     - low
+     - The mux output reads 39.7 ps at SS at global route in run 36, with
+       three loads. It is read in the clock report's paths.
+     - run 36, global route report
