@@ -146,4 +146,37 @@ estimates):
      - 7.08 mW
      - 7.35 mW
 
+How far the typical estimate can be trusted depends on how far a net's loads spread. On run 30,
+the routed slew at the register clock pins (sign-off's TT extraction) against the clock-tree
+stage's TT estimate of the same 1,037 nets:
+
+.. list-table:: run 30, routed over estimated clock slew at TT, nets that clock registers
+   :header-rows: 1
+
+   * - loads spread over (half perimeter)
+     - nets
+     - mean
+     - worst
+   * - under 20 um
+     - 937
+     - 1.00
+     - 1.21
+   * - 20 to 40 um
+     - 77
+     - 1.04
+     - 1.34
+   * - 40 to 60 um
+     - 22
+     - 1.14
+     - 1.59
+   * - 60 to 80 um
+     - 1
+     - 1.67
+     - 1.67
+
+On run 36's clock-tree database only one net that clocks registers spreads over 60 um
+(``clock_slew_294_clock``, 12 loads over 64.6 um, 35.2 ps estimated). A leaf of 24 registers over
+47.7 um reads 37.7 ps and the aligner's pointer leaf over 38.9 um 41.1 ps. Scaled by the worst
+ratios above, they could route to 59, 60 and 55 ps, at the limit. Run 36's sign-off decides it.
+
 Run 36's detailed routing started at 20:02.
