@@ -179,4 +179,33 @@ On run 36's clock-tree database only one net that clocks registers spreads over 
 47.7 um reads 37.7 ps and the aligner's pointer leaf over 38.9 um 41.1 ps. Scaled by the worst
 ratios above, they could route to 59, 60 and 55 ps, at the limit. Run 36's sign-off decides it.
 
+Trial 37 (from run 36's placement, 12 threads at low priority beside run 36's router, not
+committed) scales the limit with the spread of a net's loads: the full 55 ps up to 20 um, falling
+to 0.72 of it (about 40 ps) at 60 um and beyond, after the ratios above. Its clock-tree stage:
+
+.. list-table:: clock-tree stage, census on the placement estimate
+   :header-rows: 1
+
+   * - figure
+     - run 36
+     - trial 37
+   * - clock cells
+     - 1,836
+     - 1,851
+   * - splits and upsizes, below the gates / whole tree
+     - 17, 0 / 20, 36
+     - 30, 0 / 34, 39
+   * - worst TT estimate times the worst ratio for its spread
+     - 59.9 ps
+     - 51.6 ps
+   * - ``core_clk`` insertion SS mean, skew SS / FF
+     - 323.1 ps, 101.9 / 55.4 ps
+     - 320.0 ps, 107.8 / 55.4 ps
+   * - hold cells functional / capture / shift
+     - 1,577 / 757 / 2
+     - 1,900 / 477 / 0
+   * - setup at the end of the functional repair / after the test-mode repair
+     - +27.63 / -18.89 ps
+     - +31.29 / -35.77 ps
+
 Run 36's detailed routing started at 20:02.
