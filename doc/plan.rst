@@ -202,16 +202,19 @@ with placement parasitics and clock wires on M5.
 Clock pins must see at most 60 ps of slew at the typical corner, a sign-off
 limit for ASAP7. The slow corner's slews of the clock cells are about 1.45
 times the typical ones, and routed clock nets came within 10% of the
-placement estimate except where their loads spread over 70 um or more (run
-30, up to twice the estimate). So the tree is held to 55 ps at the slow
-corner on the placement estimate, twice: below the gates after step 2, before
-the gates are balanced, and on the whole tree after step 5. A gate over the
+placement estimate except where their loads spread widely (run 30: up to
+1.21, 1.34, 1.59 and 1.67 times the estimate for loads within 20, 40, 60 and
+80 um). So the tree is held to 55 ps at the slow corner on the placement
+estimate for nets whose loads lie within 20 um, falling to 40 ps at 60 um and
+beyond. The repair runs twice: below the gates after step 2, before the gates
+are balanced, and on the whole tree after step 5. A gate over the
 limit drives its registers or leaves through one more BUFx6f beside them. A
 buffer with fewer than four loads, or loads within 30 um, is upsized (up to
 BUFx16f), and any other is split in two by place, the new half beside the
 old driver so that the net above gains no wire. The buffer fed by the clock
-mux is only ever upsized. Run 36 ended this with 284 more leaves and a worst
-typical estimate of 41 ps. The extra leaf adds about 35 ps to a gate's own
+mux is only ever upsized. Trial 37 ended this with 285 more leaves, and its
+worst typical estimate, times the worst ratio for the net's spread, is
+51.6 ps. The extra leaf adds about 35 ps to a gate's own
 delay, which the tap search of step 3 does not always meet.
 
 Every tree buffer, leaf, feed and gate is LVT (only the four cells of the two clock muxes are

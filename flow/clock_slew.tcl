@@ -65,6 +65,16 @@ proc clock_slew_is_root {input} {
   return 1
 }
 
+# Run 30's routed clock nets read up to 1.21 times their typical-corner estimate when their loads
+# spanned under 20 um, 1.34 at 20 to 40 um, 1.59 at 40 to 60 um and 1.67 beyond. The limit falls
+# with the span from the full figure at 20 um to 0.72 of it at 60 um and beyond.
+proc clock_slew_limit {limit span} {
+  if {$span <= 20.0} {
+    return $limit
+  }
+  return [expr {$limit * max(1.0 - 0.007 * ($span - 20.0), 0.72)}]
+}
+
 # a new buffer of master on a new net, driven from input, placed at location
 proc clock_slew_buffer {master input loads location} {
   set block [ord::get_db_block]
@@ -126,7 +136,8 @@ proc repair_clock_slew {limit placement} {
         set slew [expr {max($slew, [clock_slew_of $iterm])}]
       }
       set worst [expr {max($worst, $slew)}]
-      if {$slew <= $limit} {
+      set span [expr {[llength $loads] > 1 ? [clock_slew_span_um $loads] : 0.0}]
+      if {$slew <= [clock_slew_limit $limit $span]} {
         continue
       }
       incr over

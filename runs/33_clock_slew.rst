@@ -208,4 +208,11 @@ to 0.72 of it (about 40 ps) at 60 um and beyond, after the ratios above. Its clo
      - +27.63 / -18.89 ps
      - +31.29 / -35.77 ps
 
-Run 36's detailed routing started at 20:02.
+At global route trial 37 read setup +20.33 ps and hold +6.01 ps with no overflow (run 36:
++10.06 and +6.06 ps), added 204 hold cells (2,581 in all, run 36 2,681) and 680,940 um of wire.
+Its worst setup path ends at a connection-table entry's clock gate enable, from the APB
+bridge's address register. Trial 37's
+clock slew repair is the flow from the commit after 3a32df0, and run 38 rebuilds it.
+
+Run 36's detailed routing started at 20:02 and ended clean after 2 h 6 min (this machine's
+routing is faster today than in run 30's session). Its ECO followed at 22:07.
