@@ -71,3 +71,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 36,global route,10.06,,6.06,0,,,3a32df0,345 hold cells added (2681 in all); wirelength 673787 um; worst path launched from a gated register behind the new leaf of the aligner's pointer gate
 37,clock tree,31.29,0,4.91,,,,work tree after 3a32df0 (not committed),trial from run 36's placement; clock slew limit scaled down with the spread of a net's loads (0.72 of 55 ps at 60 um); worst TT estimate times the worst routed ratio for its spread 51.6 ps (run 36: 59.9); hold cells 1900/477/0; setup -35.77 ps after the test-mode hold repair (census)
 37,global route,20.33,,6.01,0,,,work tree after 3a32df0 (its clock_slew.tcl is the next commit's),204 hold cells added (2581 in all); wirelength 680940 um
+36,detailed route,,,,,0,,3a32df0,2 h 6 min at 12 threads; markers 20146/2842/2135 in the first iterations; clean

@@ -260,19 +260,24 @@ Changed from commit 597f885 on (runs 30 to 32):
   the channels' large clock buffers over rows (trial 32) cost 800 more hold cells for 0.02 points
   of drop and was taken out again.
 
-Changed from commit 3a32df0 on (runs 33 to 36, `runs/33_clock_slew.rst`):
-- The tree is held to 55 ps of clock slew at the slow corner on the placement estimate
-  (`flow/clock_slew.tcl`), below the gates before they are balanced and on the whole tree at the
+Changed from commit 3a32df0 on (runs 33 to 37, `runs/33_clock_slew.rst`):
+- The tree is held to 55 ps of clock slew at the slow corner on the placement estimate, less for
+  nets whose loads spread past 20 um from commit 4bd7775 (`flow/clock_slew.tcl`), below the gates before they are balanced and on the whole tree at the
   end of the clock-tree stage: a gate over the limit gets one more leaf, a buffer is upsized or
   split by place. `make clock-report` also prints clock-pin slew at TT on the placement estimate
   (run 36: worst 41.0 ps, none over 45 ps).
 
 Open:
 - Run 36 (3a32df0, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build
-  folder at 12 threads) is the rebuild for release 1.1. At global route it read setup +10.06 ps,
-  hold +6.06 ps, no overflow and 2,681 hold cells. Its setup at global route is 6.9 ps below
-  trial 31's, since the new leaf below the aligner's pointer gate makes its registers launch
-  late, so sign-off setup may fall short of release 1.0's +14.46 ps.
+  folder at 12 threads) read setup +10.06 ps, hold +6.06 ps, no overflow and 2,681 hold cells at
+  global route, and routed clean in 2 h 6 min; its ECO and sign-off had not ended when this was
+  written. The new leaf below the aligner's pointer gate makes its registers launch late, so its
+  sign-off setup may fall short of release 1.0's +14.46 ps, and three of its clock nets could
+  route near the 60 ps slew limit (`runs/33_clock_slew.rst`).
+- From commit 4bd7775 the clock slew limit falls with the spread of a net's loads (55 ps at
+  20 um to 40 ps at 60 um). Trial 37 ran it from run 36's placement to global route: setup
+  +20.33 ps, hold +6.01 ps, no overflow, 2,581 hold cells. Run 38 is `make signoff` of that
+  commit from a fresh clone with an empty build folder, begun with its stages to global route.
 - Release 1.1's tree has not been signed off. Run 30 (597f885, a `make signoff` from an empty
   build folder) ended `SIGNOFF FAIL` with 26 checks passed and `clocks` failed: clock slew at TT
   of 96.4 ps against 60 ps on 703 of 11,522 register clock pins, behind the new tree's BUFx4 and
