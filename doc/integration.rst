@@ -463,8 +463,8 @@ of reset. No pin starts it.
    16 + k is set if bank k, the bank of lane k, failed.
 
 The test takes at most 2,000 core cycles. While it runs every instance is
-unaligned, egress lanes with valid entries send error blocks and nothing is
-written from the ingress. Groups align again at their next multiframe start,
+unaligned, egress lanes whose entries select a bank send error blocks and
+nothing is written from the ingress. Groups align again at their next multiframe start,
 and the bank contents are undefined after the test. The memory BIST
 simulation on run 26's final netlist passes, and names bank 5 alone when
 one bit of it is stuck (``make mbist-netlist-sim``).

@@ -126,6 +126,8 @@ Ports
      - sixteen scan chains; ``scan_out`` is low in functional mode
 
 Every status and egress output comes straight from a register.
+``status_frame_lock`` and ``status_multiframe_lock`` follow the instance's
+lock at most 8 cycles late.
 ``test_mode`` and ``scan_en`` are 0 in functional operation.
 
 Blocks and sync headers
@@ -279,8 +281,9 @@ Alignment. A group aligns at an egress round boundary (see Egress) at which:
 2. every member's multiframe start is at most D - 10 - G = 114 data cycles
    old, and the youngest is at least 10 + G = 14 old, where the guard G = 4.
 
-Every member's read pointer is then set to the first data cycle of its current
-multiframe, so the group reads round 0 of that multiframe first. All members
+A round boundary takes group membership as it stands within 2 cycles of its
+strobe at the pins. Every member's read pointer is then set to the first data
+cycle of its current multiframe, so the group reads round 0 of that multiframe first. All members
 are aligned from that round on. The guard covers one overhead pause, a pattern
 of gaps (below) and one cycle of the write pipeline.
 
@@ -289,10 +292,11 @@ pins at least one cycle before the strobe that starts the round: for a round
 whose first strobe is at the pins in cycle t, data cycles at the pins up to
 cycle t - 1 count.
 
-Skew overflow. When a member's multiframe start reaches an age of 115 data
-cycles while its group is not aligned, the group has missed its alignment in
-that multiframe: ``interrupt_status.skew_overflow`` is set and
-``skew_overflow_count`` counts one for that member. The group tries again at
+Skew overflow. When a member's multiframe start reaches an age of D - 13 =
+115 data cycles while some member of its group is not aligned, the group has
+missed its alignment in that multiframe. ``interrupt_status.skew_overflow`` is
+set, and ``skew_overflow_count`` counts one for every member that reaches the
+age. The group tries again at
 its next multiframe. A member that has not yet started the multiframe still
 has the large age of its previous one, so it blocks the alignment until its
 own start.
@@ -314,9 +318,11 @@ the advance an aligned member's fill is below 10 (underflow) or above D - 10
 ``interrupt_status.underflow`` or ``.overflow`` is set and its counter counts
 one. The group realigns at its next multiframe start.
 
-An aligned instance that loses multiframe lock, changes group number, or whose
-group is realigned, is unaligned from the next cycle. An instance that is not aligned is
-read by no egress lane (see Egress). Members that stay aligned are not touched
+An aligned instance becomes unaligned when it loses multiframe lock or changes
+group number, when the BIST starts, or when its group is realigned. Strobes at
+the pins up to 5 cycles after the event may still read it as aligned, with
+correct data, and later strobes read it as unaligned. An instance that is not
+aligned is read by no egress lane (see Egress). Members that stay aligned are not touched
 when a new member joins, unless the group realigns.
 
 Gaps. The slice assumes that valid and strobe cycles each follow a regular
@@ -422,9 +428,9 @@ bit is low from the fourth cycle after ``core_rst_n`` falls.
 
 APB access across the core reset. Each APB access is carried into
 ``core_clk`` with a request and acknowledge handshake, and the core returns
-the outcome (done or refused) with the acknowledge. So ``apb_pslverr`` is low
-exactly when the access took effect (a write changed the register, or a read
-returned its value), and high when it had no effect. In detail:
+the outcome (done or refused) with the acknowledge. So ``apb_pslverr`` is high
+exactly when the access was refused, which leaves it without effect, and low
+when the core performed it. In detail:
 
 - An access that the APB side starts while it sees the core in reset ends with
   ``apb_pslverr`` and no effect.
@@ -432,6 +438,9 @@ returned its value), and high when it had no effect. In detail:
   (``apb_pslverr``, no effect), because it may have been raised before the
   reset. This holds for a core reset of any length, including one of a single
   cycle that the APB side never sees.
+- A request that rises while ``core_rst_n`` is low, in a reset too short for
+  the APB side to see, may be performed after the reset ends, and the response
+  matches the effect.
 - An access in the first APB cycle after ``core_rst_n`` rises may therefore be
   refused or done: the order is free, but the response always matches the
   effect. An access that starts 8 APB cycles or more after ``core_rst_n``
@@ -451,14 +460,15 @@ write abandoned this way may or may not have taken effect. The next access
 after the APB reset waits until the core side has seen the old request drop.
 Core traffic, tables and registers are not touched by an APB reset. An access
 that starts in the fifth ``apb_clk`` cycle after ``apb_rst_n`` rises, or
-later, completes normally.
+later, completes normally. One that starts earlier either completes normally
+or ends with ``apb_pslverr`` and no effect.
 
 APB access timing
 -----------------
 
 Every access has wait states: ``apb_pready`` rises no earlier than the second
-cycle of the access phase and, with both clocks running, within 16
-``apb_clk`` cycles. Reads and writes complete in order, one at a time. A write takes effect in
+cycle of the access phase and, with both clocks running, by the 16th
+``apb_clk`` cycle of the access phase. Reads and writes complete in order, one at a time. A write takes effect in
 the core domain before ``apb_pready`` rises for it, so a core output that
 depends on the register (for example ``status_interrupt`` after a write to
 ``interrupt_enable``) can change a few cycles before the response.
@@ -589,6 +599,8 @@ and ``0x600 + 4e`` with e from 120 to 127 are not listed.
 
 Counters are 16 bits and stop at ``0xFFFF``. An event in the same cycle as
 the write that clears a counter is counted, so the counter reads 1 after it.
+A counter or ``interrupt_status`` bit takes its event at most 12 cycles after
+the cycle at the pins that causes it.
 An event in the same cycle as the write that clears its ``interrupt_status``
 bit leaves the bit set. ``instance_group``, the instance number, C and CR hold
 the values of the last frame with a good CRC, and keep them when lock is lost.
@@ -598,9 +610,10 @@ Memory BIST
 
 Writing 1 to ``mbist_control[0]`` while the BIST is not running starts a
 March C- test of all twelve banks in parallel over all 128 addresses, with the
-solid backgrounds all zeros and all ones. A start while it runs is ignored.
-While it runs, every instance is unaligned (egress lanes with valid entries
-send error blocks), nothing is written from the ingress, and frame lock is not
+solid backgrounds all zeros and all ones. A start clears ``done``, ``pass``
+and the failed bank mask. A start while it runs is ignored and ends without
+error. While it runs, every instance is unaligned (egress lanes whose entries
+select a bank send error blocks), nothing is written from the ingress, and frame lock is not
 affected. When it ends, ``running`` falls, ``done`` and
 ``interrupt_status.mbist_done`` are set, ``pass`` is 1 if no bank failed, and
 bit 16 + k of ``mbist_control`` is 1 if bank k (lane k) failed. Groups align
