@@ -233,11 +233,12 @@ $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb $(RESULTS)/finish.key
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # ECO on the routed database
-# flow/eco.tcl repairs slew, setup and hold against extracted parasitics and routes again only the
-# nets that the repair changed, in up to two rounds, and fails if a miss is left. It works in a
-# flow variant of its own, so the base results stay as routed.
+# flow/eco.tcl repairs slew, setup and hold against extracted parasitics, hold in the shift and
+# capture modes too (flow/eco_test_hold.tcl), and routes again only the nets that the repair
+# changed, in up to two rounds, and fails if a miss is left. It works in a flow variant of its
+# own, so the base results stay as routed.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/flexe_slice/eco
-ECO_KEY := $(FINISH_KEY)-$(call hash,flow/eco.tcl flow/scan_out_gates.tcl)
+ECO_KEY := $(FINISH_KEY)-$(call hash,flow/eco.tcl flow/eco_test_hold.tcl flow/scan_out_gates.tcl)
 $(eval $(call key_rule,eco,$(ECO_KEY)))
 
 .PHONY: eco

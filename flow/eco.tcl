@@ -1,7 +1,8 @@
 # ECO on the routed database
 
-# Slew, setup and hold left after detailed routing are repaired against extracted parasitics, and
-# only the nets whose cells or pins changed are routed again. A second, smaller round mends what
+# Slew, setup and hold left after detailed routing are repaired against extracted parasitics, with
+# hold in the two test modes and slow register clock pins too, and only the nets whose cells or
+# pins changed are routed again. A second, smaller round mends what
 # the new wires break, and the stage fails if anything is still missed after it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_input.odb eco_input.sdc
@@ -45,13 +46,74 @@ proc slack_ends {delay scene slack} {
 }
 
 proc timing_misses {} {
+  set clock_pins 0
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $::clock_pin_slew_limit} {
+      incr clock_pins
+    }
+  }
   set misses [dict create slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count]]
+    capacitance [sta::max_capacitance_violation_count] clock_slew $clock_pins]
   foreach scene {slow fast} {
     dict set misses setup_$scene [llength [slack_ends max $scene -0.001]]
     dict set misses hold_$scene [llength [slack_ends min $scene -0.001]]
   }
+  dict set misses hold_test [test_hold_ends]
   return $misses
+}
+
+# Test-mode hold on the same parasitics, shift and capture side by side. Run 36's ECO repaired the
+# functional mode only and left a scan link between the APB and core trees at -19.7 ps (FF, shift
+# and capture), where the clock-tree stage's estimate had given it the margin.
+set test_hold_margin $::env(HOLD_SLACK_MARGIN)
+
+proc test_hold_ends {} {
+  set database eco_test.odb
+  write_db $::env(RESULTS_DIR)/$database
+  close [open $::env(RESULTS_DIR)/no_constraints.sdc w]
+  set commands {}
+  foreach mode {shift capture} sdc [list $::env(SHIFT_SDC_FILE) $::env(CAPTURE_SDC_FILE)] {
+    set output($mode) $::env(RESULTS_DIR)/eco_hold_$mode.txt
+    file delete $output($mode)
+    lappend commands "ECO_TEST_DATABASE=$database ECO_TEST_SPEF=$::env(RESULTS_DIR)/eco.spef\
+      ECO_TEST_MARGIN=$::test_hold_margin ECO_TEST_OUTPUT=$output($mode) TEST_SDC_FILE=$sdc $::env(OPENROAD_EXE) -no_init -no_splash\
+      -exit -threads [expr {max(1, $::env(NUM_CORES) / 2)}] $::env(FLOW_DIR)/eco_test_hold.tcl\
+      > $::env(LOG_DIR)/7_eco_hold_$mode.log 2>&1 &"
+  }
+  exec sh -c "[join $commands \n]\nwait"
+  file delete $::env(RESULTS_DIR)/$database
+
+  # worst hold slack and test-mode setup slack per endpoint
+  set ends [dict create]
+  foreach mode {shift capture} {
+    if {![file exists $output($mode)]} {
+      error "ECO: the $mode-mode hold session wrote nothing (see 7_eco_hold_$mode.log)"
+    }
+    set handle [open $output($mode)]
+    set lines [split [string trim [read $handle]] \n]
+    close $handle
+    if {![regexp {^end (\d+)$} [lindex $lines end] -> count] || $count != [llength $lines] - 1} {
+      error "ECO: the $mode-mode hold list is incomplete"
+    }
+    foreach line [lrange $lines 0 end-1] {
+      lassign $line scene name slack setup_slack
+      if {[dict exists $ends $name]} {
+        lassign [dict get $ends $name] worst_slack worst_setup
+        set slack [expr {min($slack, $worst_slack)}]
+        set setup_slack [expr {min($setup_slack, $worst_setup)}]
+      }
+      dict set ends $name [list $slack $setup_slack]
+    }
+  }
+  set missed 0
+  dict for {name slacks} $ends {
+    if {[lindex $slacks 0] < -0.001} {
+      incr missed
+    }
+  }
+  utl::info FLW 712 "ECO: [dict size $ends] test-mode hold endpoints under the margin, $missed missed."
+  set ::test_hold_ends $ends
+  return $missed
 }
 
 proc miss_count {misses} {
@@ -63,6 +125,7 @@ proc miss_count {misses} {
 # that covers the shortfall. At FF with a light load HB1 to HB4 add about 12, 18, 24 and 31 ps.
 proc hold_delay_cells {round} {
   set inserted 0
+  set repaired [dict create]
   foreach scene {slow fast} {
     # A search frees the path ends of the one before, so the names are taken first.
     set hold_ends {}
@@ -79,17 +142,100 @@ proc hold_delay_cells {round} {
         continue
       }
       set shortfall [expr {$::env(HOLD_SLACK_MARGIN) - $slack}]
-      foreach {covers cell} {10 HB1xp67 16 HB2xp67 22 HB3xp67 1e9 HB4xp67} {
-        if {$shortfall <= $covers} {
-          break
-        }
-      }
-      insert_buffer -buffer_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_L] 0] \
-        -load_pins [get_pins $name] -buffer_name eco${round}_hold -net_name eco${round}_hold_net
+      insert_delay_cell $round $name $shortfall
+      dict set repaired $name 1
       incr inserted
     }
   }
   utl::info FLW 703 "ECO round $round: $inserted delay cells ahead of hold endpoints."
+
+  # The test modes' endpoints take a cell on the same terms, where the functional pass left them.
+  # A scan input has no functional path, so only the test mode's setup counts there.
+  set inserted 0
+  dict for {name slacks} $::test_hold_ends {
+    lassign $slacks slack test_setup_slack
+    if {[string match port:* $name] || [dict exists $repaired $name] || $test_setup_slack < 80} {
+      continue
+    }
+    set setup_ends [find_timing_paths -path_delay max -to [get_pins $name] -scenes slow]
+    if {[llength $setup_ends] && [get_property [lindex $setup_ends 0] slack] < 80} {
+      continue
+    }
+    insert_delay_cell $round $name [expr {$::test_hold_margin - $slack}]
+    incr inserted
+  }
+  utl::info FLW 713 "ECO round $round: $inserted delay cells ahead of test-mode hold endpoints."
+}
+
+proc insert_delay_cell {round name shortfall} {
+  foreach {covers cell} {10 HB1xp67 16 HB2xp67 22 HB3xp67 1e9 HB4xp67} {
+    if {$shortfall <= $covers} {
+      break
+    }
+  }
+  insert_buffer -buffer_cell [lindex [get_lib_cells */${cell}_ASAP7_75t_L] 0] \
+    -load_pins [get_pins $name] -buffer_name eco${round}_hold -net_name eco${round}_hold_net
+}
+
+# Register clock pins over the limit at the slow corner get a BUFx6f of their own, placed among
+# them, with the pins of one net within 20 um sharing one. Run 36's sign-off read 107.8 ps at TT
+# on lane_bank[30], a register placed across the bank array from the rest of its leaf, whose
+# wire runs round the macros; the long wire then ends at the buffer's input, which sign-off's
+# register clock-pin limit does not cover. About 1.45 times TT at this corner for cell-driven
+# slews, less on long wires.
+set clock_pin_slew_limit 80
+
+proc clock_pin_buffers {round} {
+  set slow_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max_rise] > $::clock_pin_slew_limit} {
+      dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+  set span [expr {20 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set inserted 0
+  dict for {net pins} $slow_pins {
+    set groups {}
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+      set placed 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex $groups $index] seed_x seed_y members
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $span} {
+          lset groups $index [list $seed_x $seed_y [concat $members [list [list $pin $x $y]]]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend groups [list $x $y [list [list $pin $x $y]]]
+      }
+    }
+    foreach group $groups {
+      set members [lindex $group 2]
+      set group_pins {}
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member pin x y
+        lappend group_pins $pin
+        incr sum_x $x
+        incr sum_y $y
+      }
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx6f_ASAP7_75t_L] 0] -load_pins $group_pins \
+        -buffer_name eco${round}_clock -net_name eco${round}_clock_net
+
+      # insert_buffer's own -location stops the tool (SIGFPE in the legalizer here), so the
+      # buffer is moved by hand and legalized with the other new cells.
+      set driver [get_pins -of_objects [get_nets -of_objects [lindex $group_pins 0]] -filter "direction==output"]
+      set buffer [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $buffer setPlacementStatus PLACED
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      incr inserted
+    }
+  }
+  utl::info FLW 714 "ECO round $round: $inserted clock buffers for [llength [concat {*}[dict values $slow_pins]]] register clock pins over $::clock_pin_slew_limit ps."
 }
 
 # Setup is repaired first, so that the delay cells see the setup room that is left. Hold
@@ -98,6 +244,7 @@ proc repair_round {round setup_margin} {
   # Sign-off's extraction reads some loads a few percent above this session's (run 21: 333 ps
   # of slew on a flag clock gate, 23.06 fF on _85881_/Y), so slew and load keep a margin.
   repair_design -slew_margin 5 -cap_margin 5
+  clock_pin_buffers $round
   source $::env(FLOW_DIR)/hold_cells.tcl
   repair_timing -setup -setup_margin $setup_margin -verbose
   hold_delay_cells $round

@@ -216,3 +216,23 @@ clock slew repair is the flow from the commit after 3a32df0, and run 38 rebuilds
 
 Run 36's detailed routing started at 20:02 and ended clean after 2 h 6 min (this machine's
 routing is faster today than in run 30's session). Its ECO followed at 22:07.
+
+Run 36's ECO put 136 delay cells ahead of hold endpoints (2,817 hold and delay cells in all) and
+left no timing miss after its first round, but its route held 49 markers (31 shorts, 15 end-of-line
+keep-outs) to the end. Sign-off then failed on two checks:
+
+.. code-block:: text
+
+   fail slack     hold shift and capture, TT -4.6 ps, FF -19.7 ps,
+                  u_apb_bridge.held_address[3] QN to u_apb_bridge.core_address[1] SI (a scan link)
+   fail clocks    port skew func SS 45.5 ps (at most 44.45) on 30 of 1,615 port registers,
+                  u_slot_crossbar.g_lane[11].output_block[7] at 354.8 ps against a mean of 309.3
+                  clock slew func TT 107.8 ps (at most 60) on 7 of 11,522 pins,
+                  worst u_read_sequencer.lane_bank[30]
+
+The slew repair brought the pins over 60 ps from 703 (run 30) to 7, but not to none, and the same
+register is again the worst. The scan link between the APB and core trees is a test-mode hold miss
+that no stage after the clock tree looks at: the ECO repairs the functional mode only. Run 36's
+build folder was lost with the machine's cache before its reports could be read further, and so
+was run 38's (4bd7775's flow, which had reached global routing), so run 39 rebuilds 4bd7775's flow
+from a fresh clone.

@@ -72,3 +72,4 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 37,clock tree,31.29,0,4.91,,,,work tree after 3a32df0 (not committed),trial from run 36's placement; clock slew limit scaled down with the spread of a net's loads (0.72 of 55 ps at 60 um); worst TT estimate times the worst routed ratio for its spread 51.6 ps (run 36: 59.9); hold cells 1900/477/0; setup -35.77 ps after the test-mode hold repair (census)
 37,global route,20.33,,6.01,0,,,work tree after 3a32df0 (its clock_slew.tcl is the next commit's),204 hold cells added (2581 in all); wirelength 680940 um
 36,detailed route,,,,,0,,3a32df0,2 h 6 min at 12 threads; markers 20146/2842/2135 in the first iterations; clean
+36,sign-off,,,-19.7,,,,3a32df0,SIGNOFF FAIL: slack (hold shift and capture TT -4.6 ps and FF -19.7 ps on one APB scan link) and clocks (port skew func SS 45.5 ps against 44.45 on 30 of 1615 port registers; clock slew TT 107.8 ps against 60 on 7 of 11522 pins); ECO 136 delay cells (2817 in all); ECO route held 49 markers
