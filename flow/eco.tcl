@@ -64,8 +64,10 @@ proc timing_misses {} {
 
 # Test-mode hold on the same parasitics, shift and capture side by side. Run 36's ECO repaired the
 # functional mode only and left a scan link between the APB and core trees at -19.7 ps (FF, shift
-# and capture), where the clock-tree stage's estimate had given it the margin.
-set test_hold_margin $::env(HOLD_SLACK_MARGIN)
+# and capture), where the clock-tree stage's estimate had given it the margin. The margin is half
+# the functional one: this session's extraction read run 26's hold within 0.7 ps of sign-off, and
+# run 39's routed block had 8 test-mode endpoints under 3 ps against 34 under 6.
+set test_hold_margin 3
 
 proc test_hold_ends {} {
   set database eco_test.odb
@@ -181,9 +183,10 @@ proc insert_delay_cell {round name shortfall} {
 # them, with the pins of one net within 20 um sharing one. Run 36's sign-off read 107.8 ps at TT
 # on lane_bank[30], a register placed across the bank array from the rest of its leaf, whose
 # wire runs round the macros; the long wire then ends at the buffer's input, which sign-off's
-# register clock-pin limit does not cover. About 1.45 times TT at this corner for cell-driven
-# slews, less on long wires.
-set clock_pin_slew_limit 80
+# register clock-pin limit does not cover. On run 39's routed block that pin read 198 ps here and
+# 186 ps at TT, and its five neighbours 70 to 78 ps here and up to 55 ps at TT, against 60. No
+# other register clock pin read over 60 ps here.
+set clock_pin_slew_limit 65
 
 proc clock_pin_buffers {round} {
   set slow_pins [dict create]
