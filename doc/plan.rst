@@ -217,6 +217,13 @@ worst typical estimate, times the worst ratio for the net's spread, is
 51.6 ps. The extra leaf adds about 35 ps to a gate's own
 delay, which the tap search of step 3 does not always meet.
 
+The placement estimate does not see a wire that has to run round the bank
+array. In run 39 one register of a six-register leaf was placed across the
+array from the other five and read 186 ps at the typical corner after
+routing. The ECO therefore reads register clock pins on the extracted wires
+and gives any over 65 ps at the slow corner a BUFx6f of its own, placed among
+them, so that the long wire ends at the buffer's input.
+
 Every tree buffer, leaf, feed and gate is LVT (only the four cells of the two clock muxes are
 SLVT, as synthesis chose them), and the timing repair never sizes a clock net. The
 tree levels are about 50 ps apart at the slow corner and a gate's own delay
