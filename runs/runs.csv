@@ -74,6 +74,8 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 36,detailed route,,,,,0,,3a32df0,2 h 6 min at 12 threads; markers 20146/2842/2135 in the first iterations; clean
 36,sign-off,,,-19.7,,,,3a32df0,SIGNOFF FAIL: slack (hold shift and capture TT -4.6 ps and FF -19.7 ps on one APB scan link) and clocks (port skew func SS 45.5 ps against 44.45 on 30 of 1615 port registers; clock slew TT 107.8 ps against 60 on 7 of 11522 pins); ECO 136 delay cells (2817 in all); ECO route held 49 markers
 39,clock tree,31.29,0,4.91,,,,1e99408,make signoff from a fresh clone with an empty build folder at 12 threads (4bd7775's flow; run 38 lost with the machine's cache); equal to trial 37: 285 gate leaves; 39 upsized and 34 splits on the whole tree; hold cells 1900/477/0; TT clock slew estimate worst 34.8 ps
-39,global route,20.33,,6.01,0,,,1e99408,204 hold cells added (2581 in all); as trial 37
+39,global route,20.33,,6.01,0,,,1e99408,204 hold cells added by the stage's log (2581 in all by the stages' logs; 3101 by the clock census of the final database); as trial 37
 39,detailed route,,,,,0,,1e99408,49 min 45 s at 12 threads; markers 20004/2757/1935/54/6/5/5/0; routed and extracted: port registers -31.4 to +31.1 ps from the mean (SS); register clock-pin slew at TT over 45 ps on 6 pins of one leaf (lane_bank[30] 186 ps); 1 test-mode hold endpoint under 0 (-0.09 ps)
+39,eco,25.87,,6.00,,0,,c84c198,18 min; 2 clock buffers for 6 register clock pins over 65 ps (lane_bank[30] 198 ps) and 33 delay cells; 0 test-mode delay cells (the one miss mended by a functional cell); route 133/1/0 markers; misses 0 after round 1; 3134 hold cells in all (census)
 39,sign-off,22.53,,1.51,,0,,c84c198,SIGNOFF PASS (27 passed): make signoff continued from run 39's build at c84c198 (only the ECO key changed); ECO 2 clock buffers and 33 delay cells in one round, route clean; clock power 8.64 mW; standard cells 21.84 mW at virus; IR drop 1.71%; worst clock-pin slew at TT 47.5 ps
+39,release,22.53,,1.51,,0,,c84c198,signoff run --release -j 3 on run 39's ECO database in a checkout beside the locked limits: SIGNOFF PASS (29 passed); lock and record (19 of 19) passed

@@ -10,78 +10,103 @@ register port, full scan and a memory BIST. The chip carries eight of these slic
 
 ![flexe_slice layout](runs/flexe_slice_layout.png)
 
-The picture is the signed-off block of run 26 (141.5 x 184.0 um, the ECO's database), cells
-coloured by unit: ingress lanes blue, overhead monitors orange, bank registers and flags green,
-aligner purple, connection tables yellow, read sequencer pink, crossbar and egress registers red,
-registers and APB teal, and cells whose names synthesis flattened grey. The twelve macros (dark)
-stand in three columns of four. It is drawn by `scripts/placement_image.py`.
+The picture is the signed-off block of release 1.1, run 39 (141.5 x 184.0 um, the ECO's
+database), cells coloured by unit: ingress lanes blue, overhead monitors orange, bank registers and
+flags green, aligner purple, connection tables yellow, read sequencer pink, crossbar and egress
+registers red, registers and APB teal, and cells whose names synthesis flattened grey. The twelve
+macros (dark) stand in three columns of four. It is drawn by `scripts/placement_image.py`.
 
-**Release 1.0 is signed off; this commit's clock tree is not yet.** From commit b0c5c56 on, the
-flow builds the clock tree of release 1.1 (plan, Clock tree): 1,533 clock cells instead of 3,910,
-no dummy loads or delay stages, gates re-hung on the register tree, scan chains in clock-leaf
-order, and about 2,700 hold cells after global routing instead of 5,445 (run 28). Run 29
-(`make signoff` of b0c5c56 from an empty build folder) routed it clean with setup +22.19 ps on
-the extracted wires (release 1.0: +2.09 ps), and run 30 (597f885) repeats it through detailed
-routing with a new ECO route (`runs/30_release_1_1_rebuild.rst`). On the project's IR trial basis its
-worst clock cell reads 1.76% VDD, which scales to about 1.62% at sign-off, over the 1.6% limit
-(estimate), so commit c9ea04c moves clock cells off the bank channels' row ends (1.64% on the same
-basis, about 1.51% at sign-off, estimate; `runs/30_release_1_1_rebuild.rst`). No `make signoff` of that flow has run yet, so the figures
-below are still release 1.0's, and release 1.0 is rebuilt from its commit (section Release 1.0).
+**Release 1.1 is signed off.** Run 39 (`runs/39_release_1_1.rst`) ran `make signoff
+SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at 12 threads: synthesis,
+floorplan, placement, the clock tree of release 1.1 (plan, Clock tree), routing, the ECO and the
+whole sign-off run of the ECO's database. It ended
 
-**Release 1.0.** Run 26 (`runs/26_signoff_pass.rst`) ran `make signoff` from an
-empty build folder on a clean checkout of commit a484f3a at 12 threads: synthesis, floorplan,
-placement, clock tree, routing, the ECO and the whole sign-off run of the ECO's database. It
-ended
+    SIGNOFF PASS flexe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-    SIGNOFF PASS flexe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
-and every own check passed on the same database. Its figures equal run 24's at every stage, and
-its `--record` wrote `runs/signoff.csv` again byte for byte. One item of the specification is not
-met and stands in `signoff/pending` as the project's own row: the skew tolerance (design review
-DR-6). The table gives each target with the run behind its figure.
+and every own check passed on the same database. The release run on that database (section
+Release 1.1) compared the locked limits and every recorded figure and ended `SIGNOFF PASS` with
+29 passed. One item of the specification is not met and stands in `signoff/pending` as the
+project's own row: the skew tolerance (design review DR-6). Release 1.0 (run 26) is
+rebuilt from its commit (section Release 1.0), which release 1.1 leaves in place; that rebuild was
+not repeated here. The table gives each target with the run
+behind its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | run 26, commit a484f3a |
-| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +14.46 ps in sign-off (func, SS); +2.09 ps on the routed wires before the ECO; +17.78 ps at global route | run 26, commit a484f3a |
-| hold | met at FF, func and shift | +5.35 ps in sign-off (FF); -2.46 ps at FF on 6 endpoints before the ECO (the ECO session's reading), which added 108 delay cells | run 26, commit a484f3a |
-| bank clock lead (DR-11) | at least 60 ps at FF | 65.2 to 79.6 ps FF at the clock-tree stage | run 26, commit a484f3a |
-| port registers against the mean clock arrival | sign-off's 5% of the period (44.45 ps) at every corner | 24.3 ps at SS, 20.6 ps at TT, 21.0 ps at FF, 0 of 1,615 over (sign-off's clocks check) | run 26, commit a484f3a |
-| synthesized cells | about 50,000 (ceiling 150,000) | 54,268; 64,632 placed standard cells after the ECO | run 26, commit a484f3a |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (29 in the release run) | run 39, commit c84c198 |
+| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +22.53 ps in sign-off (func, SS, tx_strobe to the read sequencer's strobe register); +25.67 ps on the routed wires before the ECO; +20.33 ps at global route | run 39 |
+| hold | met at FF, func and shift | +1.51 ps in sign-off (output hold of `apb_prdata[10]`, shift and capture, FF); +5.58 ps func FF | run 39 |
+| bank clock lead (DR-11) | at least 60 ps at FF | 27.3 to 76.2 ps FF at the clock-tree stage, under 60 ps at 8 of 12 banks; 363 hold cells at bank inputs, and sign-off's hold at the macro pins is met | run 39 |
+| port registers against the mean clock arrival | sign-off's 5% of the period (44.45 ps) at every corner | 28.4 ps at SS, 25.8 ps at TT, 24.6 ps at FF, 0 of 1,615 over | run 39 |
+| register clock-pin slew | sign-off's 60 ps at TT | 47.5 ps, 0 of 11,522 over | run 39 |
+| synthesized cells | about 50,000 (ceiling 150,000) | 54,268; 60,144 placed standard cells after the ECO | run 39 |
 | size setting | | `DESKEW_DEPTH` 256 (128 words a lane in each 128 x 64 macro): at 128 the count would come to about 51,500 cells but the skew tolerance would fall to about 35 to 46 ns (the plan, section Cell count) | plan; run 6 synthesis |
-| ingress throughput | 12.0 blocks per cycle | 12.0 | run 26 sign-off bench |
-| egress throughput | 12.0 blocks per cycle | 12.0 | run 26 sign-off bench |
+| ingress throughput | 12.0 blocks per cycle | 12.0 | run 39 sign-off bench |
+| egress throughput | 12.0 blocks per cycle | 12.0 | run 39 sign-off bench |
 | strobe to block at the pins | at most 8 cycles | 7, checked on every strobe | every bench run |
 | skew tolerance | 140 ns | 116.5 to 128 ns (91 to 100 addresses), a listed miss | plan; bench test=deskew |
-| die | at most 26,042.5 um2 | 141.536 x 183.997 um, 26,042.2 um2 | run 26 sign-off goals |
-| utilization | 48% at the planned outline | 49.75% of a 137.484 x 178.470 um core | run 26, scripts/check_utilization |
-| SLVT share | at most 32% of cells | 5.55% | run 26 final netlist, scripts/check_vt_share |
-| virus / sustained cell power | at least 1.3 | 1.378 (estimate) | run 26 final netlist, scripts/power_ratio |
-| power at virus activity | | 141.47 mW at TT, 116.09 mW of it in the macros (estimate) | run 26 sign-off |
-| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | after the grid work: 1.72% VDD and 1.71% VSS at virus power (2.15% and 2.14% at 1.25 x), clock cells 1.57% VDD and 1.49% VSS (1.96% and 1.86%), estimates; before it: 3.31% VDD, 3.17% VSS, clock cells 2.89% | run 26 sign-off and scripts/check_clock_cell_drop; before: run 21 |
+| die | at most 26,042.5 um2 | 141.536 x 183.997 um, 26,042.2 um2 | run 39 sign-off goals |
+| utilization | 48% at the planned outline | 49.75% of a 137.484 x 178.470 um core | run 39, scripts/check_utilization |
+| SLVT share | at most 32% of cells | 5.31% | run 39 final netlist, scripts/check_vt_share |
+| virus / sustained cell power | at least 1.3 | 1.425 (estimate) | run 39 final netlist, scripts/power_ratio |
+| power at virus activity | | 137.93 mW at TT, 116.09 mW of it in the macros, 21.84 mW in standard cells, 8.64 mW in the clock network (estimates) | run 39 sign-off |
+| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | 1.71% VDD and 1.71% VSS at virus power (2.14% at 1.25 x), clock cells 1.57% VDD and 1.41% VSS (1.96% and 1.76%), estimates; before the grid work: 3.31% VDD, 3.17% VSS, clock cells 2.89% | run 39 sign-off and scripts/check_clock_cell_drop; before: run 21 |
 | flat timing across levels | | not applicable: the block is one flat level, so there is no hierarchy to time flat | |
-| RTL coverage | 90% of lines and branches | 98.9% and 99.1% | run 26 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% over all modules, 100% in control | run 26 sign-off |
-| memory BIST on the final netlist | | all six March C- elements on 12 of 12 banks; a stuck bit in bank 5 named | run 26, `runs/mbist_netlist.rst` |
-| scan | full scan | 16 chains (12 of 720 flops, 4 of 719) shifted through on the final netlist | run 26, scripts/scan_shift_sim |
+| RTL coverage | 90% of lines and branches | 98.9% and 99.1% | run 39 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% over all modules by the main bench, 100% in control | run 39 sign-off |
+| memory BIST on the final netlist | | passes on 12 of 12 banks | run 39, scripts/mbist_netlist_sim |
+| scan | full scan | 16 chains (12 of 720 flops, 4 of 719) shifted through on the final netlist | run 39, scripts/scan_shift_sim |
 
-IR drop at virus power, before the grid work (run 19's database, left) and after it (run 26's
-signed-off database, right), each with VDD left and VSS right, on one colour scale: blue at no
-drop, red at 2.4% or more (`scripts/ir_map.py`, estimates):
+IR drop at virus power, before the grid work (run 19's database, left) and on release 1.1's
+signed-off database (run 39, right), each with VDD left and VSS right, on one colour scale: blue at
+no drop, red at 2.4% or more (`scripts/ir_map.py`, estimates):
 
 ![IR drop before the grid work](runs/ir_map_run19.png)
 
-![IR drop after the grid work](runs/ir_map_run26.png)
+![IR drop of release 1.1](runs/ir_map_run39.png)
 
-Bench figures come from the testbench of this commit on its RTL. Power figures rest on the
+Bench figures come from the testbench of release 1.1 on its RTL. Power figures rest on the
 typical-only SRAM model and the specification's 3.5 mW a macro, so they are estimates.
+
+## Release 1.1
+
+Release 1.1 is the commit that adds this section, the block of run 39. Run 39 began at commit
+1e99408 and was carried on at c84c198, which adds the ECO's test-mode hold and clock-pin buffers;
+the stage keys up to the finished block are the same at both, so make ran only the ECO again. No
+file that a stage key reads changed between c84c198 and the release commit. On the same database
+
+    signoff run signoff/flexe_slice.toml -D variant=eco --release -j 3 --out build/signoff_release
+
+ended `SIGNOFF PASS flexe_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults`, with the locked limits compared and every recorded figure of `runs/signoff.csv` measured
+again within its tolerance.
+
+| figure | release 1.0 (run 26) | release 1.1 (run 39) |
+|---|---|---|
+| setup, func SS | +14.46 ps | +22.53 ps |
+| hold, worst mode and corner | +5.35 ps | +1.51 ps |
+| clock cells | 3,910 | 1,853 |
+| hold and ECO delay cells (the clock census) | 5,445 after global route | 3,134 in all |
+| clock network power at virus, TT | 12.20 mW | 8.64 mW |
+| standard-cell power at virus, TT | 25.38 mW | 21.84 mW |
+| worst clock-cell drop, VDD / VSS | 1.57% / 1.49% | 1.57% / 1.41% |
+| port registers against the mean, SS | 24.3 ps | 28.4 ps |
+| cell area | 9,870.6 um2 | 9,244.6 um2 |
+| wire length | 540,019 um | 550,396 um |
+
+Release 1.1 aimed at three more targets that it misses. Hold and ECO delay cells come to 3,134
+against 2,776 (half of release 1.0's), 363 of them at bank inputs whose clock lead is short. The
+clock network draws 8.64 mW against 8.5 mW, after the 285 leaves, 39 upsized buffers and 64 split nets
+of the clock slew repair. The worst clock cell drops 1.57% on VDD against 1.5%, inside the
+specification's 1.6%. Utilization stays at release 1.0's 49.75%, since the placement did not change.
+
 
 ## Release 1.0
 
 Release 1.0 is commit fa3e324, the block of run 26. `make signoff SIGNOFF_FLAGS=--record` ran on a
 checkout of commit a484f3a laid anew with no uncommitted change and an empty build folder, at 12
-threads, rebuilt the block to GDS with the ECO and ended `SIGNOFF PASS` (28 passed); its figures
-are the ones in the table above, and `runs/signoff.csv` is its record. On the same database
+threads, rebuilt the block to GDS with the ECO and ended `SIGNOFF PASS` (28 passed); its main figures
+are in the comparison of section Release 1.1, and `runs/signoff.csv` at fa3e324 is its record. On the same database
 
     signoff run signoff/flexe_slice.toml -D variant=eco --release -j 3 --out build/signoff_release
 
@@ -186,12 +211,11 @@ die and core area, so it stays when synthesis settings change the cell area.
 Closed: the specification, the RTL of every unit, the testbench (twelve runs and the extra run
 `test=swap_long`, all passing on the RTL, with 98.9% line and 99.1% branch coverage, 30 of 30
 mutants caught and 20 of 20 in control logic), the constraints of the three modes with the one
-two-cycle path proved (`make formal`), and the implementation: run 26 signed the ECO's database
-off (`SIGNOFF PASS`), and the own checks pass on it: scan shift through all 16 chains, the memory
-BIST with every march element on all twelve banks and its stuck-bit self-test
-(`runs/mbist_netlist.rst`), the drop at every clock buffer and clock gate, SLVT share, the power
-ratio, utilization, the four-state simulation and the proof. `make views` built the hand-off
-views of that database and read each back (`runs/views.rst`).
+two-cycle path proved (`make formal`), and the implementation: run 39 signed release 1.1's ECO
+database off (`SIGNOFF PASS`), and the own checks pass on it: scan shift through all 16 chains,
+the memory BIST with every march element on all twelve banks, the drop at every clock buffer and
+clock gate, SLVT share, the power ratio, utilization, the four-state simulation and the proof.
+`make views` built the hand-off views of run 26's database and read each back (`runs/views.rst`).
 
 Changed since run 14's sign-off run, each for one of its misses (run 19 carries them all):
 - The testbench drives the APB pins 100 ps after the clock edge. Driven at the edge, Verilator ran
@@ -260,48 +284,43 @@ Changed from commit 597f885 on (runs 30 to 32):
   the channels' large clock buffers over rows (trial 32) cost 800 more hold cells for 0.02 points
   of drop and was taken out again.
 
-Changed from commit 3a32df0 on (runs 33 to 37, `runs/33_clock_slew.rst`):
+Changed from commit 3a32df0 on (runs 33 to 39, `runs/33_clock_slew.rst`, `runs/39_release_1_1.rst`):
 - The tree is held to 55 ps of clock slew at the slow corner on the placement estimate, less for
-  nets whose loads spread past 20 um from commit 4bd7775 (`flow/clock_slew.tcl`), below the gates before they are balanced and on the whole tree at the
-  end of the clock-tree stage: a gate over the limit gets one more leaf, a buffer is upsized or
-  split by place. `make clock-report` also prints clock-pin slew at TT on the placement estimate
-  (run 36: worst 41.0 ps, none over 45 ps).
+  nets whose loads spread past 20 um (`flow/clock_slew.tcl`), below the gates before they are
+  balanced and on the whole tree at the end of the clock-tree stage: a gate over the limit gets
+  one more leaf, a buffer is upsized or split by place. `make clock-report` also prints clock-pin
+  slew at TT on the placement estimate (run 39: worst 34.8 ps).
+- The ECO times hold in the shift and capture modes on its extracted wires
+  (`flow/eco_test_hold.tcl`) and gives register clock pins over 65 ps at the slow corner a
+  buffer of their own (run 39: two, for the leaf that runs round the bank array).
 
 Open:
-- Run 36 (3a32df0, `make signoff SIGNOFF_FLAGS=--record` from a fresh clone with an empty build
-  folder at 12 threads) read setup +10.06 ps, hold +6.06 ps, no overflow and 2,681 hold cells at
-  global route, and routed clean in 2 h 6 min; its ECO and sign-off had not ended when this was
-  written. The new leaf below the aligner's pointer gate makes its registers launch late, so its
-  sign-off setup may fall short of release 1.0's +14.46 ps, and three of its clock nets could
-  route near the 60 ps slew limit (`runs/33_clock_slew.rst`).
-- From commit 4bd7775 the clock slew limit falls with the spread of a net's loads (55 ps at
-  20 um to 40 ps at 60 um). Trial 37 ran it from run 36's placement to global route: setup
-  +20.33 ps, hold +6.01 ps, no overflow, 2,581 hold cells. Run 38 is `make signoff` of that
-  commit from a fresh clone with an empty build folder, begun with its stages to global route.
-- Release 1.1's tree has not been signed off. Run 30 (597f885, a `make signoff` from an empty
-  build folder) ended `SIGNOFF FAIL` with 26 checks passed and `clocks` failed: clock slew at TT
-  of 96.4 ps against 60 ps on 703 of 11,522 register clock pins, behind the new tree's BUFx4 and
-  BUFx6f leaves of up to 24 registers. Its setup was +22.29 ps, hold +5.68 ps, clock power
-  8.17 mW and standard-cell power 21.36 mW (`runs/30_release_1_1_rebuild.rst`). The leaf sizing
-  must change before the next rebuild. Its ECO route also held 34 markers from its fourth
-  iteration on, with the cause not found. Its hold and delay cells come to about 2,900 with the ECO's, over the 2,776
-  aimed at; trial 31 (c9ea04c) ended global routing with 2,396 against 2,735, setup +16.92 ps.
-  The next rebuild is `make signoff` of this commit from an empty build folder.
+- Release 1.1 misses three of the targets it aimed at (section Release 1.1): 3,134 hold and ECO
+  delay cells against 2,776, clock network power 8.64 mW against 8.5 mW, and the worst clock
+  cell's drop, 1.57% on VDD against 1.5% (inside the specification's 1.6%). Utilization stays at
+  49.75%. Each has had one signed-off attempt.
+- The bank clock lead of design review DR-11 (60 ps at FF) is met at 4 of 12 banks (27.3 ps at
+  the shortest), and 363 hold cells at the bank inputs make up for the rest.
+- The capture-mode hold repair at the clock-tree stage (`flow/repair_test_hold.tcl`) does not
+  see functional setup. In run 36 it put a 127 ps delay cell on `tx_strobe`'s path (setup
+  -18.89 ps before global routing, whose repair recovered it).
+- The bank feed net, fed by the clock mux, stays at 125 ps of slew at the slow corner on the
+  placement estimate. Its loads are the bank clock buffers, not register clock pins.
+- The clock slew repair resizes feeds after the gates are balanced and does not balance them
+  again (design review R4-15), and the ICGx1 of the gate wrapper needs one more leaf behind 285
+  gates (R4-13).
+- The ECO lists test-mode hold endpoints under 3 ps, half the functional margin, on the evidence
+  of run 26 (the ECO session read hold within 0.7 ps of sign-off) and run 39 only.
 - The skew tolerance, which the 128-word macro cannot bring to the specification's 140 ns (design
   review DR-6), the one row of `signoff/pending`.
 - Sign-off adds the specification's 3.5 mW a macro to the 6.17 mW that the kit's Liberty view
   of the macro already gives, where the statement of work asks for 3.5 mW in all. The grid is
   sized to sign-off's larger figure. Every power and IR figure rests on the typical-only SRAM
   view and is an estimate.
-- The drop at the worst clock buffer is 1.57% on VDD at virus power, 0.2 mV under the 1.6% limit.
-- The ECO's route of about 220 changed nets holds about 2,300 M1 and M2 spacing markers for its
-  first three iterations before they clear (runs 23, 24 and 26). The cause is found (run 28): the
-  router reads the routed clock nets back without the taper at their pins and checks them at the
-  tree builder's double spacing, and its first three iterations may not reroute them. The fix
-  (the rule off on routed nets for the ECO's route) is in the flow from commit 597f885, and run
-  30's ECO route read 238 markers after its first iteration, against 8,537 in run 29.
+- The ECO's route ended clean in run 39 (133, 1 and 0 markers) but kept 34 and 49 markers to its
+  end in runs 30 and 36, with the cause not found. The stage does not stop on markers left.
 - Release 1.0's routed setup was 15.7 ps worse than the estimate at global route. With the new
-  tree, run 29 routed at +22.19 ps against +21.67 ps at global route.
+  tree, run 39 routed at +25.67 ps against +20.33 ps at global route.
 - The testbench's idle monitor judges `apb_prdata` outside a successful read, all three APB
   outputs during the APB reset and `scan_out` in functional mode, but not `apb_pready` and
   `apb_pslverr` outside a transfer, since AMBA APB leaves them free there (the monitor's
