@@ -1,11 +1,5 @@
 // APB bridge whose core registers load a cycle after the capture, at the edge that raises
 // table_request, which leaves the table read a single cycle.
-// The APB side holds the access in registers, raises request and waits for one
-// of two acknowledges from the core side: done (the register file performed the
-// access and returned its error flag and read data) or refused (the core found
-// the request already high when it left reset). Every handshake level crosses
-// through a bit_synchronizer, and the qualified data are only sampled while an
-// acknowledge or the request is seen high, so they are stable at the capture.
 module apb_bridge (
   input  wire        apb_clock,
   input  wire        apb_reset_n,
@@ -43,7 +37,7 @@ module apb_bridge (
   localparam CORE_ACKNOWLEDGE = 2'd3;
 
   reg  [1:0]  apb_state;
-  reg  [1:0]  request_age;
+  reg  [2:0]  request_age;
   reg         request;
   reg         held_write;
   reg  [9:0]  held_address;
@@ -89,23 +83,55 @@ module apb_bridge (
   );
 
   // APB side: hold the access
+  // The access is loaded from the bus as the request rises, not in the setup
+  // phase, because a request left over from before an APB reset may not yet
+  // have been taken by the core side. psel must still be high, so an access
+  // that the requester dropped in the APB reset is never raised.
   wire apb_capture;
+  wire request_raise;
+  wire request_answered;
 
   assign apb_capture = (apb_state == APB_IDLE) & psel & ~penable;
+  assign request_raise = (apb_state == APB_PENDING) & psel & core_ready
+                       & ~request & ~done_seen & ~refused_seen;
 
   always @(posedge apb_clock) begin
-    if (apb_capture) begin
+    if (request_raise) begin
       held_write <= pwrite;
       held_address <= paddr[11:2];
       held_write_data <= pwdata;
     end
   end
 
+  // APB side: request
+  // The request has no APB reset and falls once the core side answers it. A
+  // core reset seen after the request has been up for three cycles also drops
+  // it, because that reset began after the core saw the request, so the core
+  // cannot perform it afterwards. An earlier sample could show a reset that
+  // the request outlives.
+  assign request_answered = done_seen | refused_seen | (~core_ready & request_age[2]);
+
+  always @(posedge apb_clock) begin
+    if (request_raise)
+      request <= 1'b1;
+    else if (request_answered)
+      request <= 1'b0;
+  end
+
+  // Cycles the request has been up, as a thermometer code. Every cycle of an
+  // APB reset counts, which clears a request left unknown at power-up while
+  // both domains are in reset.
+  always @(posedge apb_clock) begin
+    if (apb_reset_n && !request)
+      request_age <= 3'b000;
+    else
+      request_age <= {request_age[1:0], 1'b1};
+  end
+
   // APB side: handshake and response
   always @(posedge apb_clock) begin
     if (!apb_reset_n) begin
       apb_state <= APB_IDLE;
-      request <= 1'b0;
       pready <= 1'b0;
       pslverr <= 1'b0;
       prdata <= 32'd0;
@@ -123,34 +149,27 @@ module apb_bridge (
           end
         end
 
-        // Raise the request only once both acknowledges have fallen, so a
-        // request abandoned by an APB reset is never answered for this one.
+        // Wait for the request and both acknowledges to be low. A request
+        // abandoned by an APB reset is answered and dropped first.
         APB_PENDING: begin
           if (!core_ready) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
             apb_state <= APB_COMPLETE;
-          end else if (!done_seen && !refused_seen) begin
-            request <= 1'b1;
+          end else if (request_raise) begin
             apb_state <= APB_WAIT;
           end
         end
 
-        // A core reset seen once the request has been up for three cycles
-        // began after the core saw the request, so the core cannot perform
-        // it after that reset, and whatever it did before has been undone.
-        // An earlier sample could show a reset that the request outlives.
         APB_WAIT: begin
           if (done_seen) begin
             pready <= 1'b1;
             pslverr <= response_error;
             prdata <= (held_write | response_error) ? 32'd0 : response_data;
-            request <= 1'b0;
             apb_state <= APB_COMPLETE;
-          end else if (refused_seen || (!core_ready && request_age == 2'd3)) begin
+          end else if (request_answered) begin
             pready <= 1'b1;
             pslverr <= 1'b1;
-            request <= 1'b0;
             apb_state <= APB_COMPLETE;
           end
         end
@@ -163,14 +182,6 @@ module apb_bridge (
         end
       endcase
     end
-  end
-
-  // cycles since the request rose
-  always @(posedge apb_clock) begin
-    if (apb_state != APB_WAIT)
-      request_age <= 2'd0;
-    else if (request_age != 2'd3)
-      request_age <= request_age + 2'd1;
   end
 
   // core side: take the held access
@@ -231,16 +242,12 @@ module apb_bridge (
             core_state <= CORE_BUSY;
         end
 
-        // A request that fell while busy was abandoned by an APB reset, so
-        // the outcome is dropped and the next request starts afresh.
+        // Every access taken is acknowledged, because the request stays up
+        // until it is answered.
         CORE_BUSY: begin
           if (access_done) begin
-            if (request_seen) begin
-              acknowledge_done <= 1'b1;
-              core_state <= CORE_ACKNOWLEDGE;
-            end else begin
-              core_state <= CORE_READY;
-            end
+            acknowledge_done <= 1'b1;
+            core_state <= CORE_ACKNOWLEDGE;
           end
         end
 
