@@ -454,14 +454,22 @@ into ``apb_clk`` by two flops, so the front end enters reset two to three
 ``apb_clk`` cycles after the pin falls and leaves it two to three cycles after
 the pin rises. While the front end is in reset and in the first ``apb_clk``
 cycle after it, ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata``
-is zero, so no transfer completes. An access in flight when the reset acts is
-abandoned: the core side may still complete it or refuse it on its own, so a
-write abandoned this way may or may not have taken effect. The next access
-after the APB reset waits until the core side has seen the old request drop.
-Core traffic, tables and registers are not touched by an APB reset. An access
-that starts in the fifth ``apb_clk`` cycle after ``apb_rst_n`` rises, or
-later, completes normally. One that starts earlier either completes normally
-or ends with ``apb_pslverr`` and no effect.
+is zero, so no transfer completes. Core traffic, tables and registers are not
+touched by an APB reset.
+
+An access in flight when the reset acts is abandoned. A request that it has
+already raised to the core side is not cleared by the APB reset and stays up
+until the core has performed or refused the access, so a write abandoned this
+way may or may not have taken effect. The next access raises its own request
+only once the core side has answered the abandoned one and seen its request
+drop, so it always gets its own outcome, also when ``core_clk`` stops in
+mid-access. While ``core_clk`` is stopped the next access waits. It neither
+times out nor ends with ``apb_pslverr``, and completes normally once the clock
+runs again.
+
+With both clocks running, an access that starts in the fifth ``apb_clk`` cycle
+after ``apb_rst_n`` rises, or later, completes normally. One that starts
+earlier either completes normally or ends with ``apb_pslverr`` and no effect.
 
 APB access timing
 -----------------
