@@ -238,14 +238,46 @@ on: the instance does not look for the marker in other cycles.
   marker: frame lock is lost, ``interrupt_status.lock_lost`` is set and the
   instance hunts. One marker resets the count of misses.
 
-Multiframe lock (``status_multiframe_lock[i]``) is gained at the first block
-0 with OMF 0 after a block 0 with OMF 1 while frame lock is held, and the
-instance's multiframe then starts there. It is lost with frame lock, or when
-two frames in a row carry an OMF that disagrees with the frame count (0 in
-frames 0 to 15, 1 in frames 16 to 31). ``interrupt_status.lock_lost`` is set
-whenever frame lock is lost, by missed markers or by a lane error. The CRC is
-checked on every frame whose block 0 was taken, from the first marker on. Without multiframe lock an instance is
-never aligned.
+``interrupt_status.lock_lost`` is set whenever frame lock is lost, by missed
+markers or by a lane error. The CRC is checked on the frame whose marker was
+taken in the hunt and, under frame lock, on every frame, whether its marker was
+found or not.
+
+Multiframe lock (``status_multiframe_lock[i]``) follows OMF, and an instance
+takes OMF only from a frame whose CRC matches. OMF is taken once block 2 has
+been checked, so a frame whose CRC fails gives none. The frame whose marker was
+taken in the hunt and a frame whose marker was missed under frame lock give
+their OMF like any other frame, because the CRC covers OMF and the sync header
+is not part of it.
+
+Two frames in a row whose CRCs match and whose OMFs differ make an OMF change.
+A change from 1 to 0 says that the later frame is frame 0, and a change from 0
+to 1 that it is frame 16. An instance under frame lock that has no frame count
+sets one at the first change, and the count then advances by one at every
+block 0. The count is confirmed by the next change that falls where the count
+expects it, 0 to 1 into frame 16 or 1 to 0 into frame 0. Until then, one frame
+whose OMF disagrees with the count (0 in frames 0 to 15, 1 in frames 16 to 31)
+drops the count, because a single wrong OMF can set a count one frame off.
+Multiframe lock is gained at block 0 of the first frame 0 of a confirmed
+count, and the instance's first multiframe starts there. Frame lock and
+multiframe lock therefore never come on the same block 0. With no errors,
+multiframe lock comes 33 to 64 frames after the marker taken in the hunt.
+
+Under multiframe lock a multiframe starts at frame 0 of the count, whether its
+marker was found or not. Multiframe lock is lost with frame lock, or at the
+second frame whose OMF disagrees with the count with no agreeing frame between
+the two. Frames whose CRC fails are passed over. A frame that drops a count and
+is itself an OMF change sets a new count at once. Without multiframe lock an
+instance is never aligned.
+
+For example, an instance that takes the marker of frame 29 in the hunt has
+frame lock at frame 30. Its count is set at frame 0 and confirmed at frame 16,
+and multiframe lock comes at the next frame 0. If that first frame 0 carried
+OMF 1 and failed its CRC, frames 31 and 1 would not be in a row, so the count
+would be set at frame 16 and confirmed at the next frame 0, and lock would
+come a multiframe later. If the wrong frame 0 had a good CRC, it would set a
+count at frame 1, and frame 16 would drop that count and set the true one, with
+lock again a multiframe later.
 
 What is stored
 ~~~~~~~~~~~~~~

@@ -1,7 +1,9 @@
 // The monitor of one instance hunts for the overhead marker on the even lane and then counts
 // overhead periods (one overhead cycle and R rounds of ten data cycles) to know where every
 // overhead block falls. Frame lock, multiframe lock and the CRC-16 check follow the frame that
-// this count gives, and a frame's fields are taken one cycle after its block 2 if the CRC matches.
+// this count gives, and a frame's fields and OMF are taken one cycle after its block 2 if the CRC
+// matches. The frame count is set at one OMF change and confirmed at the next, so multiframe
+// lock and the multiframe start come at the first frame 0 after the confirmation.
 // Every two-lane cycle that is not an overhead cycle is a data cycle, written to both banks of
 // the instance at the write pointer.
 module overhead_monitor #(
@@ -42,8 +44,12 @@ module overhead_monitor #(
   reg  [2:0]  block;
   reg  [1:0]  miss_count;
   reg  [4:0]  frame;
+  reg         frame_omf;
   reg         previous_omf;
+  reg         previous_good;
   reg         omf_mismatch;
+  reg         count_set;
+  reg         count_confirmed;
   reg  [15:0] crc;
   reg         crc_check;
   reg  [19:0] pending_group;
@@ -75,15 +81,6 @@ module overhead_monitor #(
   wire frame_lock_next = ~lane_mismatch & ((frame_lock & ~lock_drop) | confirm);
   wire candidate_next = ~lane_mismatch & (hunt_marker | (candidate & ~frame_boundary));
 
-  // multiframe lock
-  wire [4:0] frame_next = frame + 5'd1;
-  wire omf_wrong = (omf != frame_next[4]);
-  wire multiframe_gain = ~multiframe_lock & frame_boundary & frame_lock_next & ~omf & previous_omf;
-  wire multiframe_drop = frame_boundary & omf_wrong & omf_mismatch;
-  wire multiframe_lock_next = frame_lock_next & ((multiframe_lock & ~multiframe_drop) | multiframe_gain);
-  wire multiframe_wrap = multiframe_lock & multiframe_lock_next & frame_boundary & (frame == 5'd31);
-  wire start = multiframe_gain | multiframe_wrap;
-
   // CRC over blocks 0 to 2
   // Block 2 is stepped whole, its CRC field included, so a frame that matches leaves zero.
   wire crc_step = overhead_cycle & (current_block <= 3'd2);
@@ -97,9 +94,27 @@ module overhead_monitor #(
     .crc_out (crc_next)
   );
 
+  // OMF changes between two frames in a row whose CRCs match
+  wire omf_falling = crc_good & previous_good & previous_omf & ~frame_omf;
+  wire omf_rising = crc_good & previous_good & ~previous_omf & frame_omf;
+  wire omf_wrong = crc_good & (frame_omf != frame[4]);
+  wire omf_expected = (omf_falling & (frame == 5'd0)) | (omf_rising & (frame == 5'd16));
+
+  // Frame count and multiframe lock. A count that is not yet confirmed is dropped by one frame
+  // that disagrees with it, because a single wrong OMF can set a count one frame off.
+  wire [4:0] frame_next = frame + 5'd1;
+  wire count_lost = count_set & omf_wrong & (~count_confirmed | omf_mismatch);
+  wire count_restart = frame_lock & (omf_falling | omf_rising) & (~count_set | count_lost);
+  wire count_set_next = frame_lock_next & ((count_set & ~count_lost) | count_restart);
+  wire count_confirmed_next = frame_lock_next & count_set & ~count_lost & (count_confirmed | omf_expected);
+  wire start = count_confirmed & frame_lock_next & frame_boundary & (frame == 5'd31);
+  wire multiframe_lock_next = count_confirmed_next & (multiframe_lock | start);
+
   // Clock gates. A register on a gated clock takes its enable from the gate alone.
   wire round_clock;
   wire block_zero_clock;
+  wire frame_clock;
+  wire check_clock;
   wire crc_clock;
   wire block_one_clock;
   wire field_clock;
@@ -118,6 +133,20 @@ module overhead_monitor #(
     .enable      (block_zero),
     .test_enable (test_mode),
     .gated_clock (block_zero_clock)
+  );
+
+  clock_gate u_frame_gate (
+    .clock       (clock),
+    .enable      (block_zero | count_restart),
+    .test_enable (test_mode),
+    .gated_clock (frame_clock)
+  );
+
+  clock_gate u_check_gate (
+    .clock       (clock),
+    .enable      (crc_check),
+    .test_enable (test_mode),
+    .gated_clock (check_clock)
   );
 
   clock_gate u_crc_gate (
@@ -160,6 +189,9 @@ module overhead_monitor #(
     if (!reset_n) begin
       candidate <= 1'b0;
       frame_lock <= 1'b0;
+      previous_good <= 1'b0;
+      count_set <= 1'b0;
+      count_confirmed <= 1'b0;
       multiframe_lock <= 1'b0;
       multiframe_start <= 1'b0;
       write_enable <= 1'b0;
@@ -170,6 +202,12 @@ module overhead_monitor #(
     end else begin
       candidate <= candidate_next;
       frame_lock <= frame_lock_next;
+      if (hunt_marker)
+        previous_good <= 1'b0;
+      else if (crc_check)
+        previous_good <= crc_good;
+      count_set <= count_set_next;
+      count_confirmed <= count_confirmed_next;
       multiframe_lock <= multiframe_lock_next;
       multiframe_start <= start;
       write_enable <= write;
@@ -214,21 +252,28 @@ module overhead_monitor #(
     else
       miss_count <= miss_count + 2'd1;
 
-    if (multiframe_gain)
-      frame <= 5'd0;
-    else
-      frame <= frame_next;
-
-    if (multiframe_gain)
-      omf_mismatch <= 1'b0;
-    else
-      omf_mismatch <= omf_wrong;
-
-    previous_omf <= omf;
-
+    frame_omf <= omf;
     pending_group <= even_block[39:20];
     pending_calendar <= even_block[50];
     pending_request <= even_block[49];
+  end
+
+  // frame count, set to 0 or 16 by the OMF change that sets it
+  always @(posedge frame_clock) begin
+    if (count_restart)
+      frame <= omf_rising ? 5'd16 : 5'd0;
+    else
+      frame <= frame_next;
+  end
+
+  // OMF of the last checked frame
+  always @(posedge check_clock) begin
+    previous_omf <= frame_omf;
+
+    if (count_restart)
+      omf_mismatch <= 1'b0;
+    else if (crc_good)
+      omf_mismatch <= omf_wrong;
   end
 
   always @(posedge crc_clock) begin
