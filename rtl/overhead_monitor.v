@@ -114,7 +114,6 @@ module overhead_monitor #(
   wire round_clock;
   wire block_zero_clock;
   wire frame_clock;
-  wire check_clock;
   wire crc_clock;
   wire block_one_clock;
   wire field_clock;
@@ -140,13 +139,6 @@ module overhead_monitor #(
     .enable      (block_zero | count_restart),
     .test_enable (test_mode),
     .gated_clock (frame_clock)
-  );
-
-  clock_gate u_check_gate (
-    .clock       (clock),
-    .enable      (crc_check),
-    .test_enable (test_mode),
-    .gated_clock (check_clock)
   );
 
   clock_gate u_crc_gate (
@@ -266,16 +258,6 @@ module overhead_monitor #(
       frame <= frame_next;
   end
 
-  // OMF of the last checked frame
-  always @(posedge check_clock) begin
-    previous_omf <= frame_omf;
-
-    if (count_restart)
-      omf_mismatch <= 1'b0;
-    else if (crc_good)
-      omf_mismatch <= omf_wrong;
-  end
-
   always @(posedge crc_clock) begin
     crc <= crc_next;
   end
@@ -297,6 +279,16 @@ module overhead_monitor #(
       calendar_in_use <= pending_calendar;
       switch_request <= pending_request;
     end
+  end
+
+  // OMF of the last frame with a good CRC, and whether it disagreed with the count
+  always @(posedge field_clock) begin
+    previous_omf <= frame_omf;
+
+    if (count_restart)
+      omf_mismatch <= 1'b0;
+    else
+      omf_mismatch <= omf_wrong;
   end
 
   // Write pointer and multiframe age. Both go on counting data cycles while the BIST holds
