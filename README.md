@@ -183,6 +183,13 @@ GDS and the whole sign-off run. The outline that 48% gives on it is a 137.484 x 
 macros after the scan swap (the plan, floorplan section). The flow gives that outline as a fixed
 die and core area, so it stays when synthesis settings change the cell area.
 
+The overhead monitor changed after that: a single frame with a wrong OMF could start an instance's
+multiframe one frame late and keep it there, aligned with its group one frame off. Multiframe lock
+now comes from a frame count that one OMF change sets and the next confirms, with OMF taken only
+from frames whose CRC matches (interface specification, Frame and multiframe lock), so it comes
+one multiframe later than before. The change adds six clock gates and 24 flops over the six
+monitors. Every run in `runs/` and release 1.0 predate it, and it has not been synthesized yet.
+
 Closed: the specification, the RTL of every unit, the testbench (twelve runs and the extra run
 `test=swap_long`, all passing on the RTL, with 98.9% line and 99.1% branch coverage, 30 of 30
 mutants caught and 20 of 20 in control logic), the constraints of the three modes with the one
