@@ -393,7 +393,9 @@ What the block assumes of the chip
 - The FlexE instances and the transmit side are frequency-locked to each
   other, since the block holds no rate adaptation beyond its deskew fill. A
   residual drift shows as fill drift, which the block flags as underflow or
-  overflow and answers by realigning the group.
+  overflow and answers by realigning the group at its next multiframe start.
+  Until then the group's slots carry error blocks, for up to one multiframe
+  (about 2.3 ms at R = 1023).
 - Valid and strobe cycles each follow a regular pattern at the same long-term
   rate (FlexE slice interface, section Deskew and alignment).
 - The strobe drives every bank read, and that fanout is built inside the block

@@ -277,7 +277,11 @@ Alignment. A group aligns at an egress round boundary (see Egress) at which:
 1. every member has multiframe lock and none is aligned, or some member is not
    aligned (a new member, or one that lost alignment);
 2. every member's multiframe start is at most D - 10 - G = 114 data cycles
-   old, and the youngest is at least 10 + G = 14 old, where the guard G = 4.
+   old, and the youngest is at least 10 + G = 14 old, where the guard G = 4;
+3. after an underflow or overflow of the group (see Running), every member's
+   multiframe start came after that event. The start that a member has at the
+   round boundary of the underflow or overflow is never aligned on again,
+   because the group may have sent its first rounds already.
 
 Every member's read pointer is then set to the first data cycle of its current
 multiframe, so the group reads round 0 of that multiframe first. All members
@@ -295,7 +299,9 @@ that multiframe: ``interrupt_status.skew_overflow`` is set and
 ``skew_overflow_count`` counts one for that member. The group tries again at
 its next multiframe. A member that has not yet started the multiframe still
 has the large age of its previous one, so it blocks the alignment until its
-own start.
+own start. A start that item 3 rules out counts as well, so a group that
+underflows or overflows while its starts are at most 114 old also counts a
+skew overflow for each member when they reach 115.
 
 Tolerance. A group aligns when its members' multiframe starts lie at most
 ``D - 20 - 2G - phase`` data cycles apart, where phase (0 to 9) is how many
@@ -312,7 +318,10 @@ read pointers, as the ingress overhead cycle holds the write pointer. If after
 the advance an aligned member's fill is below 10 (underflow) or above D - 10
 = 118 (overflow), every member of its group becomes unaligned,
 ``interrupt_status.underflow`` or ``.overflow`` is set and its counter counts
-one. The group realigns at its next multiframe start.
+one. The group realigns at its next multiframe start after the event
+(Alignment, item 3). For example, at
+R = 1 a group that underflows 30 data cycles into its multiframe sends error
+blocks until its next multiframe start, about 2,800 cycles later.
 
 An aligned instance that loses multiframe lock, changes group number, or whose
 group is realigned, is unaligned from the next cycle. An instance that is not aligned is

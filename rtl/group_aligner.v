@@ -3,7 +3,8 @@
 // aligns when every member's multiframe start lies in the age window: every
 // member's read pointer is then set to the first data cycle of its multiframe.
 // Aligned members advance ten data cycles per round, and a fill outside its
-// bounds unaligns the whole group.
+// bounds unaligns the whole group until every member has a later multiframe
+// start.
 module group_aligner #(
   parameter DESKEW_DEPTH = 256
 ) (
@@ -89,9 +90,12 @@ module group_aligner #(
     group_previous <= group_number;
   end
 
-  // a multiframe start seen after the BIST makes an instance eligible again,
-  // because the BIST leaves the bank contents undefined
-  reg [5:0] eligible;
+  // An instance aligns only on a multiframe start that comes after the BIST,
+  // which leaves the banks undefined, and after a fill fault of its group,
+  // whose start may have been read already. The fault wins over a start in
+  // the same cycle, because that start is the one the fault saw.
+  reg  [5:0] eligible;
+  wire [5:0] fill_fault;
 
   always @(posedge clock) begin
     if (!reset_n)
@@ -99,7 +103,7 @@ module group_aligner #(
     else if (bist_active)
       eligible <= 6'b000000;
     else
-      eligible <= eligible | multiframe_start;
+      eligible <= (eligible | multiframe_start) & ~fill_fault;
   end
 
   // per-instance terms
@@ -159,8 +163,9 @@ module group_aligner #(
 
       assign keep[i] = aligned[i] & multiframe_lock[i] & ~group_changed[i] & ~bist_active;
       assign fill_bad[i] = keep[i] & (fill_low[i] | fill_high[i]);
-      assign align_now[i] = round_start & row[i] & multiframe_lock[i] & ~group_changed[i] & ~bist_active & has_unaligned & window_met;
-      assign stays[i] = keep[i] & ~(round_start & group_bad);
+      assign fill_fault[i] = round_start & group_bad;
+      assign align_now[i] = round_start & row[i] & multiframe_lock[i] & ~group_changed[i] & ~bist_active & has_unaligned & window_met & ~group_bad;
+      assign stays[i] = keep[i] & ~fill_fault[i];
       assign aligned_next[i] = align_now[i] | stays[i];
       assign multiframe_ready[i] = at_multiframe[i] & ~age[7];
       assign skew_missed[i] = row[i] & has_unaligned & age_below[i] & (age > AGE_OLDEST);
@@ -208,8 +213,8 @@ module group_aligner #(
     end else begin
       aligned <= aligned_next;
       skew_overflow <= skew_missed;
-      underflow <= round_start & (|(keep & ~align_now & fill_low));
-      overflow <= round_start & (|(keep & ~align_now & fill_high));
+      underflow <= round_start & (|(keep & fill_low));
+      overflow <= round_start & (|(keep & fill_high));
     end
   end
 
