@@ -318,8 +318,9 @@ read pointers, as the ingress overhead cycle holds the write pointer. If after
 the advance an aligned member's fill is below 10 (underflow) or above D - 10
 = 118 (overflow), every member of its group becomes unaligned,
 ``interrupt_status.underflow`` or ``.overflow`` is set and its counter counts
-one. The group realigns at its next multiframe start after the event
-(Alignment, item 3). For example, at
+one for each group. Members of one group that cross at the same boundary
+count once, and two groups that cross there count two. The group realigns at
+its next multiframe start after the event (Alignment, item 3). For example, at
 R = 1 a group that underflows 30 data cycles into its multiframe sends error
 blocks until its next multiframe start, about 2,800 cycles later.
 

@@ -220,8 +220,8 @@ module flexe_slice #(
   wire [INSTANCES*7-1:0]  read_base;
   wire [INSTANCES*8-1:0]  fill;
   wire [INSTANCES-1:0]    skew_overflow;
-  wire                    underflow;
-  wire                    overflow;
+  wire [INSTANCES-1:0]    underflow;
+  wire [INSTANCES-1:0]    overflow;
   wire                    stage2_valid;
   wire                    stage2_overhead;
   wire                    stage2_conflict;

@@ -28,8 +28,8 @@ module group_aligner #(
   output wire [41:0]   read_base,
   output reg  [47:0]   fill,
   output reg  [5:0]    skew_overflow,
-  output reg           underflow,
-  output reg           overflow
+  output reg  [5:0]    underflow,
+  output reg  [5:0]    overflow
 );
 
   localparam DEPTH = DESKEW_DEPTH / 2;
@@ -118,6 +118,8 @@ module group_aligner #(
   wire [5:0]  stays;
   wire [5:0]  aligned_next;
   wire [5:0]  skew_missed;
+  wire [5:0]  underflow_next;
+  wire [5:0]  overflow_next;
   wire [47:0] fill_advanced;
 
   // read pointers and fills
@@ -152,6 +154,7 @@ module group_aligner #(
       wire        has_unaligned = |(row & ~aligned);
       wire        window_met = &(~row | in_window);
       wire        group_bad = |(row & fill_bad);
+      wire        first_member = ~|(row & ((6'b1 << i) - 6'b1));
 
       assign in_window[i] = eligible[i] & (age >= AGE_YOUNGEST) & (age <= AGE_OLDEST);
 
@@ -170,6 +173,10 @@ module group_aligner #(
       assign multiframe_ready[i] = at_multiframe[i] & ~age[7];
       assign skew_missed[i] = row[i] & has_unaligned & age_below[i] & (age > AGE_OLDEST);
       assign read_base[7*i +: 7] = pointer[6:0] & ADDRESS_MASK;
+
+      // one event a group, raised by its lowest-numbered member
+      assign underflow_next[i] = round_start & first_member & (|(row & keep & fill_low));
+      assign overflow_next[i] = round_start & first_member & (|(row & keep & fill_high));
 
       // Read pointers move only at round boundaries, at least ten cycles
       // apart, so the lag and the multiframe match may use last cycle's
@@ -208,13 +215,13 @@ module group_aligner #(
     if (!reset_n) begin
       aligned <= 6'b000000;
       skew_overflow <= 6'b000000;
-      underflow <= 1'b0;
-      overflow <= 1'b0;
+      underflow <= 6'b000000;
+      overflow <= 6'b000000;
     end else begin
       aligned <= aligned_next;
       skew_overflow <= skew_missed;
-      underflow <= round_start & (|(keep & fill_low));
-      overflow <= round_start & (|(keep & fill_high));
+      underflow <= underflow_next;
+      overflow <= overflow_next;
     end
   end
 

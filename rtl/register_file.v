@@ -35,8 +35,8 @@ module register_file (
   input  wire [5:0]   lock_lost,
   input  wire         conflict,
   input  wire [5:0]   skew_overflow,
-  input  wire         underflow,
-  input  wire         overflow,
+  input  wire [5:0]   underflow,
+  input  wire [5:0]   overflow,
   input  wire         swap_done,
 
   input  wire         swap_pending,
@@ -159,8 +159,8 @@ module register_file (
 
   assign interrupt_event[0] = conflict;
   assign interrupt_event[1] = |skew_overflow;
-  assign interrupt_event[2] = underflow;
-  assign interrupt_event[3] = overflow;
+  assign interrupt_event[2] = |underflow;
+  assign interrupt_event[3] = |overflow;
   assign interrupt_event[4] = |lane_error;
   assign interrupt_event[5] = |crc_error;
   assign interrupt_event[6] = |lock_lost;
@@ -209,6 +209,15 @@ module register_file (
   wire [15:0] underflow_count;
   wire [15:0] overflow_count;
 
+  // one count for each group that left its fill range in this cycle
+  wire [2:0] underflow_events;
+  wire [2:0] overflow_events;
+
+  assign underflow_events = {2'b00, underflow[0]} + {2'b00, underflow[1]} + {2'b00, underflow[2]}
+                          + {2'b00, underflow[3]} + {2'b00, underflow[4]} + {2'b00, underflow[5]};
+  assign overflow_events = {2'b00, overflow[0]} + {2'b00, overflow[1]} + {2'b00, overflow[2]}
+                         + {2'b00, overflow[3]} + {2'b00, overflow[4]} + {2'b00, overflow[5]};
+
   event_counter u_conflict_counter (
     .clock       (clock),
     .reset_n     (reset_n),
@@ -231,7 +240,7 @@ module register_file (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
-    .event_count ({2'b00, underflow}),
+    .event_count (underflow_events),
     .clear       (write_access & global_hit & (word_select == 4'd8)),
     .count       (underflow_count)
   );
@@ -240,7 +249,7 @@ module register_file (
     .clock       (clock),
     .reset_n     (reset_n),
     .test_mode   (test_mode),
-    .event_count ({2'b00, overflow}),
+    .event_count (overflow_events),
     .clear       (write_access & global_hit & (word_select == 4'd9)),
     .count       (overflow_count)
   );
