@@ -266,9 +266,9 @@ multiframe lock therefore never come on the same block 0. With no errors,
 multiframe lock comes 33 to 64 frames after the marker taken in the hunt.
 
 Under multiframe lock a multiframe starts at frame 0 of the count, whether its
-marker was found or not. Multiframe lock is lost with frame lock, or at the
-second frame whose OMF disagrees with the count with no agreeing frame between
-the two. Frames whose CRC fails are passed over. A frame that drops a count and
+marker was found or not. Multiframe lock is lost with frame lock, or once
+block 2 has been checked in the second frame whose OMF disagrees with the count
+with no agreeing frame between the two. Frames whose CRC fails are passed over. A frame that drops a count and
 is itself an OMF change sets a new count at once. Without multiframe lock an
 instance is never aligned.
 
@@ -319,8 +319,8 @@ Alignment. A group aligns at an egress round boundary (see Egress) at which:
 
 A round boundary takes group membership as it stands within 2 cycles of its
 strobe at the pins. Every member's read pointer is then set to the first data
-cycle of its current multiframe, so the group reads round 0 of that multiframe first. All members
-are aligned from that round on. The guard covers one overhead pause, a pattern
+cycle of its current multiframe, so the group reads round 0 of that multiframe
+first. All members are aligned from that round on. The guard covers one overhead pause, a pattern
 of gaps (below) and one cycle of the write pipeline.
 
 Blocks count toward the ages at a round boundary if they were at the ingress
@@ -332,8 +332,7 @@ Skew overflow. When a member's multiframe start reaches an age of D - 13 =
 115 data cycles while some member of its group is not aligned, the group has
 missed its alignment in that multiframe. ``interrupt_status.skew_overflow`` is
 set, and ``skew_overflow_count`` counts one for every member that reaches the
-age. The group tries again at
-its next multiframe. A member that has not yet started the multiframe still
+age. The group tries again at its next multiframe. A member that has not yet started the multiframe still
 has the large age of its previous one, so it blocks the alignment until its
 own start. A start that item 3 rules out counts as well, so a group that
 underflows or overflows while its starts are at most 114 old also counts a
@@ -364,8 +363,8 @@ An aligned instance becomes unaligned when it loses multiframe lock or changes
 group number, when the BIST starts, or when its group is realigned. Strobes at
 the pins up to 5 cycles after the event may still read it as aligned, with
 correct data, and later strobes read it as unaligned. An instance that is not
-aligned is read by no egress lane (see Egress). Members that stay aligned are not touched
-when a new member joins, unless the group realigns.
+aligned is read by no egress lane (see Egress). Members that stay aligned are
+not touched when a new member joins, unless the group realigns.
 
 Gaps. The slice assumes that valid and strobe cycles each follow a regular
 pattern at the same long-term rate, so that over any window the number of
