@@ -240,14 +240,46 @@ on: the instance does not look for the marker in other cycles.
   marker: frame lock is lost, ``interrupt_status.lock_lost`` is set and the
   instance hunts. One marker resets the count of misses.
 
-Multiframe lock (``status_multiframe_lock[i]``) is gained at the first block
-0 with OMF 0 after a block 0 with OMF 1 while frame lock is held, and the
-instance's multiframe then starts there. It is lost with frame lock, or when
-two frames in a row carry an OMF that disagrees with the frame count (0 in
-frames 0 to 15, 1 in frames 16 to 31). ``interrupt_status.lock_lost`` is set
-whenever frame lock is lost, by missed markers or by a lane error. The CRC is
-checked on every frame whose block 0 was taken, from the first marker on. Without multiframe lock an instance is
-never aligned.
+``interrupt_status.lock_lost`` is set whenever frame lock is lost, by missed
+markers or by a lane error. The CRC is checked on the frame whose marker was
+taken in the hunt and, under frame lock, on every frame, whether its marker was
+found or not.
+
+Multiframe lock (``status_multiframe_lock[i]``) follows OMF, and an instance
+takes OMF only from a frame whose CRC matches. OMF is taken once block 2 has
+been checked, so a frame whose CRC fails gives none. The frame whose marker was
+taken in the hunt and a frame whose marker was missed under frame lock give
+their OMF like any other frame, because the CRC covers OMF and the sync header
+is not part of it.
+
+Two frames in a row whose CRCs match and whose OMFs differ make an OMF change.
+A change from 1 to 0 says that the later frame is frame 0, and a change from 0
+to 1 that it is frame 16. An instance under frame lock that has no frame count
+sets one at the first change, and the count then advances by one at every
+block 0. The count is confirmed by the next change that falls where the count
+expects it, 0 to 1 into frame 16 or 1 to 0 into frame 0. Until then, one frame
+whose OMF disagrees with the count (0 in frames 0 to 15, 1 in frames 16 to 31)
+drops the count, because a single wrong OMF can set a count one frame off.
+Multiframe lock is gained at block 0 of the first frame 0 of a confirmed
+count, and the instance's first multiframe starts there. Frame lock and
+multiframe lock therefore never come on the same block 0. With no errors,
+multiframe lock comes 33 to 64 frames after the marker taken in the hunt.
+
+Under multiframe lock a multiframe starts at frame 0 of the count, whether its
+marker was found or not. Multiframe lock is lost with frame lock, or once
+block 2 has been checked in the second frame whose OMF disagrees with the count
+with no agreeing frame between the two. Frames whose CRC fails are passed over. A frame that drops a count and
+is itself an OMF change sets a new count at once. Without multiframe lock an
+instance is never aligned.
+
+For example, an instance that takes the marker of frame 29 in the hunt has
+frame lock at frame 30. Its count is set at frame 0 and confirmed at frame 16,
+and multiframe lock comes at the next frame 0. If that first frame 0 carried
+OMF 1 and failed its CRC, frames 31 and 1 would not be in a row, so the count
+would be set at frame 16 and confirmed at the next frame 0, and lock would
+come a multiframe later. If the wrong frame 0 had a good CRC, it would set a
+count at frame 1, and frame 16 would drop that count and set the true one, with
+lock again a multiframe later.
 
 What is stored
 ~~~~~~~~~~~~~~
@@ -279,12 +311,16 @@ Alignment. A group aligns at an egress round boundary (see Egress) at which:
 1. every member has multiframe lock and none is aligned, or some member is not
    aligned (a new member, or one that lost alignment);
 2. every member's multiframe start is at most D - 10 - G = 114 data cycles
-   old, and the youngest is at least 10 + G = 14 old, where the guard G = 4.
+   old, and the youngest is at least 10 + G = 14 old, where the guard G = 4;
+3. after an underflow or overflow of the group (see Running), every member's
+   multiframe start came after that event. The start that a member has at the
+   round boundary of the underflow or overflow is never aligned on again,
+   because the group may have sent its first rounds already.
 
 A round boundary takes group membership as it stands within 2 cycles of its
 strobe at the pins. Every member's read pointer is then set to the first data
-cycle of its current multiframe, so the group reads round 0 of that multiframe first. All members
-are aligned from that round on. The guard covers one overhead pause, a pattern
+cycle of its current multiframe, so the group reads round 0 of that multiframe
+first. All members are aligned from that round on. The guard covers one overhead pause, a pattern
 of gaps (below) and one cycle of the write pipeline.
 
 Blocks count toward the ages at a round boundary if they were at the ingress
@@ -296,10 +332,11 @@ Skew overflow. When a member's multiframe start reaches an age of D - 13 =
 115 data cycles while some member of its group is not aligned, the group has
 missed its alignment in that multiframe. ``interrupt_status.skew_overflow`` is
 set, and ``skew_overflow_count`` counts one for every member that reaches the
-age. The group tries again at
-its next multiframe. A member that has not yet started the multiframe still
+age. The group tries again at its next multiframe. A member that has not yet started the multiframe still
 has the large age of its previous one, so it blocks the alignment until its
-own start.
+own start. A start that item 3 rules out counts as well, so a group that
+underflows or overflows while its starts are at most 114 old also counts a
+skew overflow for each member when they reach 115.
 
 Tolerance. A group aligns when its members' multiframe starts lie at most
 ``D - 20 - 2G - phase`` data cycles apart, where phase (0 to 9) is how many
@@ -316,14 +353,18 @@ read pointers, as the ingress overhead cycle holds the write pointer. If after
 the advance an aligned member's fill is below 10 (underflow) or above D - 10
 = 118 (overflow), every member of its group becomes unaligned,
 ``interrupt_status.underflow`` or ``.overflow`` is set and its counter counts
-one. The group realigns at its next multiframe start.
+one for each group. Members of one group that cross at the same boundary
+count once, and two groups that cross there count two. The group realigns at
+its next multiframe start after the event (Alignment, item 3). For example, at
+R = 1 a group that underflows 30 data cycles into its multiframe sends error
+blocks until its next multiframe start, about 2,800 cycles later.
 
 An aligned instance becomes unaligned when it loses multiframe lock or changes
 group number, when the BIST starts, or when its group is realigned. Strobes at
 the pins up to 5 cycles after the event may still read it as aligned, with
 correct data, and later strobes read it as unaligned. An instance that is not
-aligned is read by no egress lane (see Egress). Members that stay aligned are not touched
-when a new member joins, unless the group realigns.
+aligned is read by no egress lane (see Egress). Members that stay aligned are
+not touched when a new member joins, unless the group realigns.
 
 Gaps. The slice assumes that valid and strobe cycles each follow a regular
 pattern at the same long-term rate, so that over any window the number of
@@ -454,14 +495,22 @@ into ``apb_clk`` by two flops, so the front end enters reset two to three
 ``apb_clk`` cycles after the pin falls and leaves it two to three cycles after
 the pin rises. While the front end is in reset and in the first ``apb_clk``
 cycle after it, ``apb_pready`` and ``apb_pslverr`` are low and ``apb_prdata``
-is zero, so no transfer completes. An access in flight when the reset acts is
-abandoned: the core side may still complete it or refuse it on its own, so a
-write abandoned this way may or may not have taken effect. The next access
-after the APB reset waits until the core side has seen the old request drop.
-Core traffic, tables and registers are not touched by an APB reset. An access
-that starts in the fifth ``apb_clk`` cycle after ``apb_rst_n`` rises, or
-later, completes normally. One that starts earlier either completes normally
-or ends with ``apb_pslverr`` and no effect.
+is zero, so no transfer completes. Core traffic, tables and registers are not
+touched by an APB reset.
+
+An access in flight when the reset acts is abandoned. A request that it has
+already raised to the core side is not cleared by the APB reset and stays up
+until the core has performed or refused the access, so a write abandoned this
+way may or may not have taken effect. The next access raises its own request
+only once the core side has answered the abandoned one and seen its request
+drop, so it always gets its own outcome, also when ``core_clk`` stops in
+mid-access. While ``core_clk`` is stopped the next access waits. It neither
+times out nor ends with ``apb_pslverr``, and completes normally once the clock
+runs again.
+
+With both clocks running, an access that starts in the fifth ``apb_clk`` cycle
+after ``apb_rst_n`` rises, or later, completes normally. One that starts
+earlier either completes normally or ends with ``apb_pslverr`` and no effect.
 
 APB access timing
 -----------------

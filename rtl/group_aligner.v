@@ -3,7 +3,8 @@
 // aligns when every member's multiframe start lies in the age window: every
 // member's read pointer is then set to the first data cycle of its multiframe.
 // Aligned members advance ten data cycles per round, and a fill outside its
-// bounds unaligns the whole group.
+// bounds unaligns the whole group until every member has a later multiframe
+// start.
 module group_aligner #(
   parameter DESKEW_DEPTH = 256
 ) (
@@ -27,8 +28,8 @@ module group_aligner #(
   output wire [41:0]   read_base,
   output reg  [47:0]   fill,
   output reg  [5:0]    skew_overflow,
-  output reg           underflow,
-  output reg           overflow
+  output reg  [5:0]    underflow,
+  output reg  [5:0]    overflow
 );
 
   localparam DEPTH = DESKEW_DEPTH / 2;
@@ -89,9 +90,12 @@ module group_aligner #(
     group_previous <= group_number;
   end
 
-  // a multiframe start seen after the BIST makes an instance eligible again,
-  // because the BIST leaves the bank contents undefined
-  reg [5:0] eligible;
+  // An instance aligns only on a multiframe start that comes after the BIST,
+  // which leaves the banks undefined, and after a fill fault of its group,
+  // whose start may have been read already. The fault wins over a start in
+  // the same cycle, because that start is the one the fault saw.
+  reg  [5:0] eligible;
+  wire [5:0] fill_fault;
 
   always @(posedge clock) begin
     if (!reset_n)
@@ -99,7 +103,7 @@ module group_aligner #(
     else if (bist_active)
       eligible <= 6'b000000;
     else
-      eligible <= eligible | multiframe_start;
+      eligible <= (eligible | multiframe_start) & ~fill_fault;
   end
 
   // per-instance terms
@@ -114,6 +118,8 @@ module group_aligner #(
   wire [5:0]  stays;
   wire [5:0]  aligned_next;
   wire [5:0]  skew_missed;
+  wire [5:0]  underflow_next;
+  wire [5:0]  overflow_next;
   wire [47:0] fill_advanced;
 
   // read pointers and fills
@@ -148,6 +154,7 @@ module group_aligner #(
       wire        has_unaligned = |(row & ~aligned);
       wire        window_met = &(~row | in_window);
       wire        group_bad = |(row & fill_bad);
+      wire        first_member = ~|(row & ((6'b1 << i) - 6'b1));
 
       assign in_window[i] = eligible[i] & (age >= AGE_YOUNGEST) & (age <= AGE_OLDEST);
 
@@ -159,12 +166,17 @@ module group_aligner #(
 
       assign keep[i] = aligned[i] & multiframe_lock[i] & ~group_changed[i] & ~bist_active;
       assign fill_bad[i] = keep[i] & (fill_low[i] | fill_high[i]);
-      assign align_now[i] = round_start & row[i] & multiframe_lock[i] & ~group_changed[i] & ~bist_active & has_unaligned & window_met;
-      assign stays[i] = keep[i] & ~(round_start & group_bad);
+      assign fill_fault[i] = round_start & group_bad;
+      assign align_now[i] = round_start & row[i] & multiframe_lock[i] & ~group_changed[i] & ~bist_active & has_unaligned & window_met & ~group_bad;
+      assign stays[i] = keep[i] & ~fill_fault[i];
       assign aligned_next[i] = align_now[i] | stays[i];
       assign multiframe_ready[i] = at_multiframe[i] & ~age[7];
       assign skew_missed[i] = row[i] & has_unaligned & age_below[i] & (age > AGE_OLDEST);
       assign read_base[7*i +: 7] = pointer[6:0] & ADDRESS_MASK;
+
+      // one event a group, raised by its lowest-numbered member
+      assign underflow_next[i] = round_start & first_member & (|(row & keep & fill_low));
+      assign overflow_next[i] = round_start & first_member & (|(row & keep & fill_high));
 
       // Read pointers move only at round boundaries, at least ten cycles
       // apart, so the lag and the multiframe match may use last cycle's
@@ -203,13 +215,13 @@ module group_aligner #(
     if (!reset_n) begin
       aligned <= 6'b000000;
       skew_overflow <= 6'b000000;
-      underflow <= 1'b0;
-      overflow <= 1'b0;
+      underflow <= 6'b000000;
+      overflow <= 6'b000000;
     end else begin
       aligned <= aligned_next;
       skew_overflow <= skew_missed;
-      underflow <= round_start & (|(keep & ~align_now & fill_low));
-      overflow <= round_start & (|(keep & ~align_now & fill_high));
+      underflow <= underflow_next;
+      overflow <= overflow_next;
     end
   end
 
