@@ -113,7 +113,7 @@ proc test_hold_ends {} {
       incr missed
     }
   }
-  utl::info FLW 712 "ECO: [dict size $ends] test-mode hold endpoints under the margin, $missed missed."
+  utl::info FLW 715 "ECO: [dict size $ends] test-mode hold endpoints under the margin, $missed missed."
   set ::test_hold_ends $ends
   return $missed
 }

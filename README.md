@@ -16,7 +16,9 @@ flags green, aligner purple, connection tables yellow, read sequencer pink, cros
 registers red, registers and APB teal, and cells whose names synthesis flattened grey. The twelve
 macros (dark) stand in three columns of four. It is drawn by `scripts/placement_image.py`.
 
-**Release 1.1 is signed off.** Run 39 (`runs/39_release_1_1.rst`) ran `make signoff
+**Release 1.1 (commit e065328) is signed off; this commit's RTL is not laid out to sign-off
+yet.** This commit mends four RTL defects after release 1.1 (section Status), and run 40 lays it
+out (section Status, Open). Run 39 (`runs/39_release_1_1.rst`) ran `make signoff
 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at 12 threads: synthesis,
 floorplan, placement, the clock tree of release 1.1 (plan, Clock tree), routing, the ECO and the
 whole sign-off run of the ECO's database. It ended
@@ -65,12 +67,12 @@ no drop, red at 2.4% or more (`scripts/ir_map.py`, estimates):
 
 ![IR drop of release 1.1](runs/ir_map_run39.png)
 
-Bench figures come from the testbench of release 1.1 on its RTL. Power figures rest on the
+Bench figures come from the testbench of release 1.1 on its RTL, except where a row names run 40. Power figures rest on the
 typical-only SRAM model and the specification's 3.5 mW a macro, so they are estimates.
 
 ## Release 1.1
 
-Release 1.1 is the commit that adds this section, the block of run 39. Run 39 began at commit
+Release 1.1 is commit e065328, the block of run 39. Run 39 began at commit
 1e99408 and was carried on at c84c198, which adds the ECO's test-mode hold and clock-pin buffers;
 the stage keys up to the finished block are the same at both, so make ran only the ECO again. No
 file that a stage key reads changed between c84c198 and the release commit. On the same database
@@ -208,15 +210,21 @@ GDS and the whole sign-off run. The outline that 48% gives on it is a 137.484 x 
 macros after the scan swap (the plan, floorplan section). The flow gives that outline as a fixed
 die and core area, so it stays when synthesis settings change the cell area.
 
-The overhead monitor changed after that: a single frame with a wrong OMF could start an instance's
-multiframe one frame late and keep it there, aligned with its group one frame off. Multiframe lock
-now comes from a frame count that one OMF change sets and the next confirms, with OMF taken only
-from frames whose CRC matches (interface specification, Frame and multiframe lock), so it comes
-one multiframe later than before. The change adds six clock gates and 24 flops over the six
-monitors. Every run in `runs/` and release 1.0 predate it, and it has not been synthesized yet.
+After release 1.1 four units were mended, each with a directed test in the testbench that fails
+on release 1.1's RTL. Multiframe lock comes from a frame count that one OMF change sets and the
+next confirms, with OMF taken only from frames whose CRC matches, so one wrong OMF can no longer
+lock an instance one frame off (interface specification, Frame and multiframe lock). A group
+unaligned by underflow or overflow aligns again only on multiframe starts after that event, and
+the two counters count one for each group (Deskew and alignment). An APB request now stays up
+across an APB reset until the core side answers it, so the next access never takes an abandoned
+access's outcome, also when `core_clk` stops in mid-access (APB reset). On this RTL the twelve
+runs pass, with 99.3% line and 99.6% branch coverage and 29 of 30 mutants caught (28 by the main
+bench alone) and 20 of 20 in control logic; the survivor is a frame compare in the overhead monitor
+that the confirmed count makes redundant. Synthesis gives 54,561 cells with 440 clock gates (run
+40). Release 1.1 and every run before run 40 predate these mends.
 
 Closed: the specification, the RTL of every unit, the testbench (twelve runs and the extra run
-`test=swap_long`, all passing on the RTL, with 98.9% line and 99.1% branch coverage, 30 of 30
+`test=swap_long`, all passing on release 1.1's RTL, with 98.9% line and 99.1% branch coverage, 30 of 30
 mutants caught and 20 of 20 in control logic), the constraints of the three modes with the one
 two-cycle path proved (`make formal`), and the implementation: run 39 signed release 1.1's ECO
 database off (`SIGNOFF PASS`), and the own checks pass on it: scan shift through all 16 chains,
@@ -302,6 +310,10 @@ Changed from commit 3a32df0 on (runs 33 to 39, `runs/33_clock_slew.rst`, `runs/3
   buffer of their own (run 39: two, for the leaf that runs round the bank array).
 
 Open:
+- This commit's RTL (the four mends above) has its own layout run, run 40: `make signoff
+  SIGNOFF_FLAGS=--record` of the RTL from a fresh clone with an empty build folder at 12 threads.
+  At global route it read setup +20.42 ps and hold +6.02 ps; its sign-off had not ended when this
+  was written, so nothing of it is signed off.
 - Release 1.1 misses three of the targets it aimed at (section Release 1.1): 3,134 hold and ECO
   delay cells against 2,776, clock network power 8.64 mW against 8.5 mW, and the worst clock
   cell's drop, 1.57% on VDD against 1.5% (inside the specification's 1.6%). Utilization stays at
