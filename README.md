@@ -280,7 +280,7 @@ run 24 again from an empty build folder, and it completed in one session, 4 h 15
 sign-off report, the own checks and the IR per layer read. The views' read-back no longer samples
 `scan_out[0]`, which the ECO's `test_mode` gate holds constant under the functional constraints.
 
-Changed from commit b0c5c56 on (release 1.1's clock tree, runs 27 to 29; not yet signed off):
+Changed from commit b0c5c56 on (release 1.1's clock tree, runs 27 to 29; signed off in release 1.1):
 - The tree builder runs without its dummy loads or its padding for the gates, with BUFx4 to
   BUFx12. Every gate gets leaves of its own and is hung on the register tree where its registers
   meet the free mean, gates that drive their registers directly share feeds, and the bank buffers
