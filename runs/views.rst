@@ -1,6 +1,29 @@
 Hand-off views
 ==============
 
+Run 39: release 1.1
+-------------------
+
+``make views`` ran on run 39's ECO database, the one that sign-off and the release run passed, in
+the checkout that built it, at 12 threads beside another layout run. Every read-back passed:
+
+.. code-block:: text
+
+   check_views_top: SS: 12 ports, model within 1.40 ps of the database (at most 5)
+   check_views_top: SS: earliest clock to output 18.2 to 27.7 ps later in the model, OCV moves the figures 6.0 to 24.4 ps
+   check_views_top: TT: 12 ports, model within 1.25 ps of the database (at most 5)
+   check_views_top: FF: 12 ports, model within 1.15 ps of the database (at most 5)
+   check_views_gds: top cell flexe_slice, 141.536 x 183.997 um, 959618 instances, 153 cells, 43 layers
+   check_views_netlist: pass (60156 instances, every supply pin on its rail)
+   check_views_spef: SS: flexe_slice_ss.spef read, 20 drivers without parasitics drive no load
+   check_views_sdc: func: pass (2 clocks, every object found)
+   check_views_sdc: shift: pass (1 clocks, every object found)
+   check_views_sdc: capture: pass (1 clocks, every object found)
+   check_views: pass (build/views)
+
+``make views-selftest`` then fed the read-back a copy whose abstract is cut in half and ended
+``views-selftest: pass (the cut abstract was rejected)``.
+
 Run 26: the signed-off database
 -------------------------------
 

@@ -230,7 +230,7 @@ two-cycle path proved (`make formal`), and the implementation: run 39 signed rel
 database off (`SIGNOFF PASS`), and the own checks pass on it: scan shift through all 16 chains,
 the memory BIST with every march element on all twelve banks, the drop at every clock buffer and
 clock gate, SLVT share, the power ratio, utilization, the four-state simulation and the proof.
-`make views` built the hand-off views of run 26's database and read each back (`runs/views.rst`).
+`make views` built the hand-off views of that database and read each back (`runs/views.rst`).
 
 Changed since run 14's sign-off run, each for one of its misses (run 19 carries them all):
 - The testbench drives the APB pins 100 ps after the clock edge. Driven at the edge, Verilator ran
