@@ -79,3 +79,7 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 39,eco,25.87,,6.00,,0,,c84c198,18 min; 2 clock buffers for 6 register clock pins over 65 ps (lane_bank[30] 198 ps) and 33 delay cells; 0 test-mode delay cells (the one miss mended by a functional cell); route 133/1/0 markers; misses 0 after round 1; 3134 hold cells in all (census)
 39,sign-off,22.53,,1.51,,0,,c84c198,SIGNOFF PASS (27 passed): make signoff continued from run 39's build at c84c198 (only the ECO key changed); ECO 2 clock buffers and 33 delay cells in one round, route clean; clock power 8.64 mW; standard cells 21.84 mW at virus; IR drop 1.71%; worst clock-pin slew at TT 47.5 ps
 39,release,22.53,,1.51,,0,,c84c198,signoff run --release -j 3 on run 39's ECO database in a checkout beside the locked limits: SIGNOFF PASS (29 passed); lock and record (19 of 19) passed
+40,global route,20.42,,6.02,0,,,2a61afc,the four RTL mends after release 1.1 (54549 synthesized cells; 440 clock gates); make signoff from a fresh clone with an empty build folder at 12 threads
+40,detailed route,,,,,0,,2a61afc,58 min 34 s at 12 threads beside other runs; markers 20617/3343/2313/44/6/6/0
+40,eco,12.24,,6.00,,0,,2a61afc,2 clock buffers for 24 register clock pins over 65 ps; 48 delay cells and 18 for test-mode hold; route 86/0 markers; misses 0 after round 1
+40,sign-off,12.24,,6.00,,0,,2a61afc,SIGNOFF PASS (27 passed); every own check passed; clock power 8.90 mW; 141.55 mW at virus; IR drop 1.73%; clock cells 1.57% VDD 1.42% VSS; not recorded into runs/signoff.csv

@@ -16,9 +16,13 @@ flags green, aligner purple, connection tables yellow, read sequencer pink, cros
 registers red, registers and APB teal, and cells whose names synthesis flattened grey. The twelve
 macros (dark) stand in three columns of four. It is drawn by `scripts/placement_image.py`.
 
-**Release 1.1 (commit e065328) is signed off; this commit's RTL is not laid out to sign-off
-yet.** This commit mends four RTL defects after release 1.1 (section Status), and run 40 lays it
-out (section Status, Open). Run 39 (`runs/39_release_1_1.rst`) ran `make signoff
+**Release 1.1 (commit e065328) is signed off, and so is this commit's RTL in run 40.** This
+commit mends four RTL defects after release 1.1 (section Status). Run 40, `make signoff
+SIGNOFF_FLAGS=--record` of commit 2a61afc (this RTL and flow; this commit differs only in one ECO
+message number and documents) from a fresh clone with an empty build folder at 12 threads, ended
+`SIGNOFF PASS flexe_slice: 27 passed` with every own check passing, setup +12.24 ps, hold
++6.00 ps, clock power 8.90 mW and 141.55 mW in all at virus (estimate). The table below is
+release 1.1's. Run 39 (`runs/39_release_1_1.rst`) ran `make signoff
 SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at 12 threads: synthesis,
 floorplan, placement, the clock tree of release 1.1 (plan, Clock tree), routing, the ECO and the
 whole sign-off run of the ECO's database. It ended
@@ -310,10 +314,11 @@ Changed from commit 3a32df0 on (runs 33 to 39, `runs/33_clock_slew.rst`, `runs/3
   buffer of their own (run 39: two, for the leaf that runs round the bank array).
 
 Open:
-- This commit's RTL (the four mends above) has its own layout run, run 40: `make signoff
-  SIGNOFF_FLAGS=--record` of the RTL from a fresh clone with an empty build folder at 12 threads.
-  At global route it read setup +20.42 ps and hold +6.02 ps; its sign-off had not ended when this
-  was written, so nothing of it is signed off.
+- Run 40 signed off this commit's RTL (above), but its setup, +12.24 ps, is under release 1.0's
+  +14.46 ps (routed +12.36 ps against +20.42 ps at global route), and its clock network draws
+  8.90 mW. Its release run and views were not run, its run record is this table row and
+  `runs/runs.csv` only, and its `runs/signoff.csv` was not taken into the repository, so
+  `runs/signoff.csv` is still release 1.1's.
 - Release 1.1 misses three of the targets it aimed at (section Release 1.1): 3,134 hold and ECO
   delay cells against 2,776, clock network power 8.64 mW against 8.5 mW, and the worst clock
   cell's drop, 1.57% on VDD against 1.5% (inside the specification's 1.6%). Utilization stays at
