@@ -67,7 +67,7 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 30,sign-off,22.29,,5.68,,,,597f885,SIGNOFF FAIL: clocks (clock slew 96.4 ps at TT against 60 on 703 of 11522 clock pins); 26 passed; ECO route held 34 markers from iteration 4 to 64; clock power 8.17 mW; standard cells 21.36 mW
 33,clock tree,,,,,,,work tree before 3a32df0,trial from run 30's placement; clock slew repair with split halves at their centroids on the whole tree; root buffer split: mux slew 31 to 128 ps at SS and mean insertion 340.8 to 396.8 ps; TT clock slew estimate worst 41.0 ps; stopped at global route
 34,clock tree,,,,,,,work tree before 3a32df0,trial from run 30's placement; root kept from splitting; the whole-tree repair passed on one 125 ps net to its pass limit; stopped
-36,clock tree,27.63,0,4.30,,,,3a32df0,make signoff from a fresh clone with an empty build folder at 12 threads; clock slew repair: 284 gate leaves, 36 upsized, 37 splits; 1836 clock cells; TT clock slew estimate worst 41.0 ps, 0 pins over 45; hold cells 1577/757/2; setup -18.89 ps after the test-mode hold repair (census)
+36,clock tree,27.63,0,4.30,,,,3a32df0,"make signoff from a fresh clone with an empty build folder at 12 threads; clock slew repair: 284 gate leaves, 36 upsized, 37 splits; 1836 clock cells; TT clock slew estimate worst 41.0 ps, 0 pins over 45; hold cells 1577/757/2; setup -18.89 ps after the test-mode hold repair (census)"
 36,global route,10.06,,6.06,0,,,3a32df0,345 hold cells added (2681 in all); wirelength 673787 um; worst path launched from a gated register behind the new leaf of the aligner's pointer gate
 37,clock tree,31.29,0,4.91,,,,work tree after 3a32df0 (not committed),trial from run 36's placement; clock slew limit scaled down with the spread of a net's loads (0.72 of 55 ps at 60 um); worst TT estimate times the worst routed ratio for its spread 51.6 ps (run 36: 59.9); hold cells 1900/477/0; setup -35.77 ps after the test-mode hold repair (census)
 37,global route,20.33,,6.01,0,,,work tree after 3a32df0 (its clock_slew.tcl is the next commit's),204 hold cells added (2581 in all); wirelength 680940 um
@@ -77,9 +77,13 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 39,global route,20.33,,6.01,0,,,1e99408,204 hold cells added by the stage's log (2581 in all by the stages' logs; 3101 by the clock census of the final database); as trial 37
 39,detailed route,,,,,0,,1e99408,49 min 45 s at 12 threads; markers 20004/2757/1935/54/6/5/5/0; routed and extracted: port registers -31.4 to +31.1 ps from the mean (SS); register clock-pin slew at TT over 45 ps on 6 pins of one leaf (lane_bank[30] 186 ps); 1 test-mode hold endpoint under 0 (-0.09 ps)
 39,eco,25.87,,6.00,,0,,c84c198,18 min; 2 clock buffers for 6 register clock pins over 65 ps (lane_bank[30] 198 ps) and 33 delay cells; 0 test-mode delay cells (the one miss mended by a functional cell); route 133/1/0 markers; misses 0 after round 1; 3134 hold cells in all (census)
-39,sign-off,22.53,,1.51,,0,,c84c198,SIGNOFF PASS (27 passed): make signoff continued from run 39's build at c84c198 (only the ECO key changed); ECO 2 clock buffers and 33 delay cells in one round, route clean; clock power 8.64 mW; standard cells 21.84 mW at virus; IR drop 1.71%; worst clock-pin slew at TT 47.5 ps
+39,sign-off,22.53,,1.51,,0,,c84c198,"SIGNOFF PASS (27 passed): make signoff continued from run 39's build at c84c198 (only the ECO key changed); ECO 2 clock buffers and 33 delay cells in one round, route clean; clock power 8.64 mW; standard cells 21.84 mW at virus; IR drop 1.71%; worst clock-pin slew at TT 47.5 ps"
 39,release,22.53,,1.51,,0,,c84c198,signoff run --release -j 3 on run 39's ECO database in a checkout beside the locked limits: SIGNOFF PASS (29 passed); lock and record (19 of 19) passed
+40,clock tree,21.68,0,5.52,,,,2a61afc,"440 gates: 295 gate leaves and 28 splits by the clock slew repair; hold cells 1874/728/1 (tree, capture, shift); bank leads at FF 38.9 to 76.7 ps, 5 of 12 under 60"
 40,global route,20.42,,6.02,0,,,2a61afc,the four RTL mends after release 1.1 (54549 synthesized cells; 440 clock gates); make signoff from a fresh clone with an empty build folder at 12 threads
 40,detailed route,,,,,0,,2a61afc,58 min 34 s at 12 threads beside other runs; markers 20617/3343/2313/44/6/6/0
 40,eco,12.24,,6.00,,0,,2a61afc,2 clock buffers for 24 register clock pins over 65 ps; 48 delay cells and 18 for test-mode hold; route 86/0 markers; misses 0 after round 1
 40,sign-off,12.24,,6.00,,0,,2a61afc,SIGNOFF PASS (27 passed); every own check passed; clock power 8.90 mW; 141.55 mW at virus; IR drop 1.73%; clock cells 1.57% VDD 1.42% VSS; not recorded into runs/signoff.csv
+41,eco,12.24,,6.00,,0,,f153155,"make signoff of f153155 in run 40's clone and build folder at 12 threads: only the ECO key changed (its test-mode hold message is FLW-0715); ECO as run 40's, database byte for byte equal"
+41,sign-off,12.24,,6.00,,0,,f153155,"SIGNOFF PASS (27 passed); every own check passed; recorded into runs/signoff.csv; clock census 1893 clock cells and 2968 hold cells (equal to the stages' logged counts); clock power 8.90 mW; IR drop 1.73%; clock cells 1.57% VDD 1.42% VSS"
+41,release,12.24,,6.00,,0,,592bcc5,"signoff run --release on run 41's ECO database in a checkout beside the locked limits: at -j 3 (begun while make signoff ran its own checks) FAIL in rtl only (fell back to the optimised RTL reading; rtl alone then passed in 215 s); at -j 11 SIGNOFF PASS (29 passed), lock and record (19 of 19) passed"

@@ -1,6 +1,32 @@
 Hand-off views
 ==============
 
+Run 41: the mended RTL
+----------------------
+
+``make views`` ran on run 41's ECO database, the one that sign-off passed, in the checkout that
+built it, at 3 threads beside the sign-off run. Every read-back passed:
+
+.. code-block:: text
+
+   check_views_top: SS: 12 ports, model within 0.96 ps of the database (at most 5)
+   check_views_top: SS: earliest clock to output 18.5 to 28.0 ps later in the model, OCV moves the figures 5.8 to 23.9 ps
+   check_views_top: TT: 12 ports, model within 0.93 ps of the database (at most 5)
+   check_views_top: FF: 12 ports, model within 0.91 ps of the database (at most 5)
+   check_views_gds: top cell flexe_slice, 141.536 x 183.997 um, 962085 instances, 156 cells, 43 layers
+   check_views_netlist: pass (60236 instances, every supply pin on its rail)
+   check_views_spef: SS: flexe_slice_ss.spef read, 20 drivers without parasitics drive no load
+   check_views_sdc: func: pass (2 clocks, every object found)
+   check_views_sdc: shift: pass (1 clocks, every object found)
+   check_views_sdc: capture: pass (1 clocks, every object found)
+   check_views: pass
+
+Each corner's timing view is written in a session of its own, with only that corner's Liberty
+loaded, so the fast view keeps the fast corner's delays: at FF the model agrees with the
+database within 0.91 ps.
+``make views-selftest`` then fed the read-back a copy whose abstract is cut in half and ended
+``views-selftest: pass (the cut abstract was rejected)``.
+
 Run 39: release 1.1
 -------------------
 

@@ -10,69 +10,100 @@ register port, full scan and a memory BIST. The chip carries eight of these slic
 
 ![flexe_slice layout](runs/flexe_slice_layout.png)
 
-The picture is the signed-off block of release 1.1, run 39 (141.5 x 184.0 um, the ECO's
+The picture is the signed-off block of this commit, run 41 (141.5 x 184.0 um, the ECO's
 database), cells coloured by unit: ingress lanes blue, overhead monitors orange, bank registers and
 flags green, aligner purple, connection tables yellow, read sequencer pink, crossbar and egress
 registers red, registers and APB teal, and cells whose names synthesis flattened grey. The twelve
 macros (dark) stand in three columns of four. It is drawn by `scripts/placement_image.py`.
 
-**Release 1.1 (commit e065328) is signed off, and so is this commit's RTL in run 40.** This
-commit mends four RTL defects after release 1.1 (section Status). Run 40, `make signoff
-SIGNOFF_FLAGS=--record` of commit 2a61afc (this RTL and flow; this commit differs only in one ECO
-message number and documents) from a fresh clone with an empty build folder at 12 threads, ended
-`SIGNOFF PASS flexe_slice: 27 passed` with every own check passing, setup +12.24 ps, hold
-+6.00 ps, clock power 8.90 mW and 141.55 mW in all at virus (estimate). The table below is
-release 1.1's. Run 39 (`runs/39_release_1_1.rst`) ran `make signoff
-SIGNOFF_FLAGS=--record` from a fresh clone with an empty build folder at 12 threads: synthesis,
-floorplan, placement, the clock tree of release 1.1 (plan, Clock tree), routing, the ECO and the
-whole sign-off run of the ECO's database. It ended
+**This commit's block is signed off (run 41).** Its RTL carries four mends made after release 1.1
+(section Since release 1.1). Run 40 ran `make signoff SIGNOFF_FLAGS=--record` of commit 2a61afc
+from a fresh clone with an empty build folder at 12 threads: synthesis, floorplan, placement, the
+clock tree, routing, the ECO and the whole sign-off run. Run 41 ran `make signoff
+SIGNOFF_FLAGS=--record` of commit f153155 in the same clone and build folder. The two commits
+differ in one ECO message number and in documents, so make ran only the ECO and sign-off again,
+and the ECO's database came out byte for byte equal to run 40's. No file that a stage key reads
+changed between f153155 and this commit, so `make signoff SIGNOFF_FLAGS=--record` on a checkout
+of this commit with an empty build folder rebuilds the same block. Run 41 ended
 
     SIGNOFF PASS flexe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-and every own check passed on the same database. The release run on that database (section
-Release 1.1) compared the locked limits and every recorded figure and ended `SIGNOFF PASS` with
-29 passed. One item of the specification is not met and stands in `signoff/pending` as the
-project's own row: the skew tolerance (design review DR-6). Release 1.0 (run 26) is
-rebuilt from its commit (section Release 1.0), which release 1.1 leaves in place; that rebuild was
-not repeated here. The table gives each target with the run
-behind its figure.
+and every own check passed on the same database. The release run on that database, at 11 jobs,
+compared the locked limits and every recorded figure and ended `SIGNOFF PASS` with 29 passed
+(`runs/41_rtl_mends_signoff.rst`, which also records a first try at 3 jobs that failed sign-off's
+`rtl` check under load). One item of the specification is not met and stands in
+`signoff/pending` as the project's own row: the skew tolerance (design review DR-6). The table
+gives each target with the run behind its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (29 in the release run) | run 39, commit c84c198 |
-| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +22.53 ps in sign-off (func, SS, tx_strobe to the read sequencer's strobe register); +25.67 ps on the routed wires before the ECO; +20.33 ps at global route | run 39 |
-| hold | met at FF, func and shift | +1.51 ps in sign-off (output hold of `apb_prdata[10]`, shift and capture, FF); +5.58 ps func FF | run 39 |
-| bank clock lead (DR-11) | at least 60 ps at FF | 27.3 to 76.2 ps FF at the clock-tree stage, under 60 ps at 8 of 12 banks; 363 hold cells at bank inputs, and sign-off's hold at the macro pins is met | run 39 |
-| port registers against the mean clock arrival | sign-off's 5% of the period (44.45 ps) at every corner | 28.4 ps at SS, 25.8 ps at TT, 24.6 ps at FF, 0 of 1,615 over | run 39 |
-| register clock-pin slew | sign-off's 60 ps at TT | 47.5 ps, 0 of 11,522 over | run 39 |
-| synthesized cells | about 50,000 (ceiling 150,000) | 54,268; 60,144 placed standard cells after the ECO | run 39 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (29 in the release run) | run 41, commit f153155 |
+| core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +12.24 ps in sign-off (func, SS, the group aligner's read pointer to bank 6's read address register); +12.36 ps on the routed wires before the ECO; +20.42 ps at global route | runs 40 and 41 |
+| hold | met at FF, func and shift | +6.00 ps in sign-off (func, shift and capture, FF, a scan link into the crossbar); output hold +32.4 ps (`apb_pslverr`, shift and capture, FF) | run 41 |
+| bank clock lead (DR-11) | at least 60 ps at FF | 38.9 to 76.7 ps FF at the clock-tree stage, under 60 ps at 5 of 12 banks; 65 hold cells at bank inputs, and sign-off's hold at the macro pins is met | run 40 |
+| port registers against the mean clock arrival | sign-off's 5% of the period (44.45 ps) at every corner | 31.5 ps at SS, 24.4 ps at TT, 20.6 ps at FF, 0 of 1,615 over | run 41 |
+| register clock-pin slew | sign-off's 60 ps at TT | 48.1 ps, 0 of 11,557 over | run 41 |
+| synthesized cells | about 50,000 (ceiling 150,000) | 54,549; 60,224 placed standard cells after the ECO | runs 40 and 41 |
 | size setting | | `DESKEW_DEPTH` 256 (128 words a lane in each 128 x 64 macro): at 128 the count would come to about 51,500 cells but the skew tolerance would fall to about 35 to 46 ns (the plan, section Cell count) | plan; run 6 synthesis |
-| ingress throughput | 12.0 blocks per cycle | 12.0 | run 39 sign-off bench |
-| egress throughput | 12.0 blocks per cycle | 12.0 | run 39 sign-off bench |
+| ingress throughput | 12.0 blocks per cycle | 12.0 | run 41 sign-off bench |
+| egress throughput | 12.0 blocks per cycle | 12.0 | run 41 sign-off bench |
 | strobe to block at the pins | at most 8 cycles | 7, checked on every strobe | every bench run |
 | skew tolerance | 140 ns | 116.5 to 128 ns (91 to 100 addresses), a listed miss | plan; bench test=deskew |
-| die | at most 26,042.5 um2 | 141.536 x 183.997 um, 26,042.2 um2 | run 39 sign-off goals |
-| utilization | 48% at the planned outline | 49.75% of a 137.484 x 178.470 um core | run 39, scripts/check_utilization |
-| SLVT share | at most 32% of cells | 5.31% | run 39 final netlist, scripts/check_vt_share |
-| virus / sustained cell power | at least 1.3 | 1.425 (estimate) | run 39 final netlist, scripts/power_ratio |
-| power at virus activity | | 137.93 mW at TT, 116.09 mW of it in the macros, 21.84 mW in standard cells, 8.64 mW in the clock network (estimates) | run 39 sign-off |
-| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | 1.71% VDD and 1.71% VSS at virus power (2.14% at 1.25 x), clock cells 1.57% VDD and 1.41% VSS (1.96% and 1.76%), estimates; before the grid work: 3.31% VDD, 3.17% VSS, clock cells 2.89% | run 39 sign-off and scripts/check_clock_cell_drop; before: run 21 |
+| die | at most 26,042.5 um2 | 141.536 x 183.997 um, 26,042.2 um2 | run 41 sign-off goals |
+| utilization | 48% at the planned outline | 49.90% of a 137.484 x 178.470 um core | run 41, scripts/check_utilization on run 40's placement |
+| SLVT share | at most 32% of cells | 4.98% | run 41 final netlist, scripts/check_vt_share |
+| virus / sustained cell power | at least 1.3 | 1.415 (estimate) | run 41 final netlist, scripts/power_ratio |
+| power at virus activity | | 141.55 mW at TT, 116.09 mW of it in the macros, 25.45 mW in standard cells, 8.90 mW in the clock network (estimates) | run 41 sign-off |
+| static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | 1.73% VDD and 1.72% VSS at virus power (2.16% and 2.15% at 1.25 x), clock cells 1.57% VDD and 1.42% VSS (1.96% and 1.78%), estimates; before the grid work: 3.31% VDD, 3.17% VSS, clock cells 2.89% | run 41 sign-off and scripts/check_clock_cell_drop; before: run 21 |
 | flat timing across levels | | not applicable: the block is one flat level, so there is no hierarchy to time flat | |
-| RTL coverage | 90% of lines and branches | 98.9% and 99.1% | run 39 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% over all modules by the main bench, 100% in control | run 39 sign-off |
-| memory BIST on the final netlist | | passes on 12 of 12 banks | run 39, scripts/mbist_netlist_sim |
-| scan | full scan | 16 chains (12 of 720 flops, 4 of 719) shifted through on the final netlist | run 39, scripts/scan_shift_sim |
+| RTL coverage | 90% of lines and branches | 99.3% and 99.6% | run 41 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% over all modules (29 of 30) by the main bench, 100% in control | run 41 sign-off |
+| memory BIST on the final netlist | | passes on 12 of 12 banks | run 41, scripts/mbist_netlist_sim |
+| scan | full scan | 16 chains (15 of 722 flops, 1 of 721) shifted through on the final netlist | run 41, scripts/scan_shift_sim |
 
-IR drop at virus power, before the grid work (run 19's database, left) and on release 1.1's
-signed-off database (run 39, right), each with VDD left and VSS right, on one colour scale: blue at
+IR drop at virus power, before the grid work (run 19's database, left) and on this commit's
+signed-off database (run 41, right), each with VDD left and VSS right, on one colour scale: blue at
 no drop, red at 2.4% or more (`scripts/ir_map.py`, estimates):
 
 ![IR drop before the grid work](runs/ir_map_run19.png)
 
-![IR drop of release 1.1](runs/ir_map_run39.png)
+![IR drop of run 41](runs/ir_map_run41.png)
 
-Bench figures come from the testbench of release 1.1 on its RTL, except where a row names run 40. Power figures rest on the
+Bench figures come from the testbench of this commit on its RTL. Power figures rest on the
 typical-only SRAM model and the specification's 3.5 mW a macro, so they are estimates.
+
+## Since release 1.1
+
+Four units were mended after release 1.1, each with a directed test in the testbench that fails
+on release 1.1's RTL. Multiframe lock comes from a frame count that one OMF change sets and the
+next confirms, with OMF taken only from frames whose CRC matches, so one wrong OMF can no longer
+lock an instance one frame off (interface specification, Frame and multiframe lock). A group
+unaligned by underflow or overflow aligns again only on multiframe starts after that event, and
+the two counters count one for each group (Deskew and alignment). An APB request stays up across
+an APB reset until the core side answers it, so the next access never takes an abandoned access's
+outcome, also when `core_clk` stops in mid-access (APB reset). The flow and the floorplan are
+release 1.1's, and runs 40 and 41 laid the new RTL out and signed it off.
+
+| figure | release 1.1 (run 39) | this commit (run 41) |
+|---|---|---|
+| setup, func SS | +22.53 ps | +12.24 ps |
+| hold, worst mode and corner | +1.51 ps | +6.00 ps |
+| synthesized cells, clock gates | 54,268, 434 | 54,549, 440 |
+| clock cells | 1,853 | 1,893 |
+| hold and ECO delay cells (the clock census) | 3,134 | 2,968 |
+| clock network power at virus, TT | 8.64 mW | 8.90 mW |
+| standard-cell power at virus, TT | 21.84 mW | 25.45 mW |
+| worst clock-cell drop, VDD / VSS | 1.57% / 1.41% | 1.57% / 1.42% |
+| port registers against the mean, SS | 28.4 ps | 31.5 ps |
+| cell area | 9,244.6 um2 | 9,264.5 um2 |
+| wire length | 550,396 um | 552,172 um |
+
+Setup is 2.2 ps short of the +14.46 ps of release 1.0, which release 1.1 held as its floor. The
+worst path now runs from the group aligner's read pointer, behind a clock gate whose leaf the clock
+slew repair split after the gates were balanced, to a bank read address register on the free tree,
+and its launch clock arrives 113 ps after its capture clock. The virus run lasts longer with the
+later multiframe lock, and standard-cell power over it rose by 3.6 mW; the share of the longer run
+and of the new logic was not separated.
 
 ## Release 1.1
 
@@ -214,23 +245,11 @@ GDS and the whole sign-off run. The outline that 48% gives on it is a 137.484 x 
 macros after the scan swap (the plan, floorplan section). The flow gives that outline as a fixed
 die and core area, so it stays when synthesis settings change the cell area.
 
-After release 1.1 four units were mended, each with a directed test in the testbench that fails
-on release 1.1's RTL. Multiframe lock comes from a frame count that one OMF change sets and the
-next confirms, with OMF taken only from frames whose CRC matches, so one wrong OMF can no longer
-lock an instance one frame off (interface specification, Frame and multiframe lock). A group
-unaligned by underflow or overflow aligns again only on multiframe starts after that event, and
-the two counters count one for each group (Deskew and alignment). An APB request now stays up
-across an APB reset until the core side answers it, so the next access never takes an abandoned
-access's outcome, also when `core_clk` stops in mid-access (APB reset). On this RTL the twelve
-runs pass, with 99.3% line and 99.6% branch coverage and 29 of 30 mutants caught (28 by the main
-bench alone) and 20 of 20 in control logic; the survivor is a frame compare in the overhead monitor
-that the confirmed count makes redundant. Synthesis gives 54,561 cells with 440 clock gates (run
-40). Release 1.1 and every run before run 40 predate these mends.
-
 Closed: the specification, the RTL of every unit, the testbench (twelve runs and the extra run
-`test=swap_long`, all passing on release 1.1's RTL, with 98.9% line and 99.1% branch coverage, 30 of 30
-mutants caught and 20 of 20 in control logic), the constraints of the three modes with the one
-two-cycle path proved (`make formal`), and the implementation: run 39 signed release 1.1's ECO
+`test=swap_long`, all passing on this commit's RTL, with 99.3% line and 99.6% branch coverage, 29
+of 30 mutants caught and 20 of 20 in control logic; the survivor is a frame compare in the overhead
+monitor that the confirmed count makes redundant), the constraints of the three modes with the one
+two-cycle path proved (`make formal`), and the implementation: run 41 signed this commit's ECO
 database off (`SIGNOFF PASS`), and the own checks pass on it: scan shift through all 16 chains,
 the memory BIST with every march element on all twelve banks, the drop at every clock buffer and
 clock gate, SLVT share, the power ratio, utilization, the four-state simulation and the proof.
@@ -314,17 +333,35 @@ Changed from commit 3a32df0 on (runs 33 to 39, `runs/33_clock_slew.rst`, `runs/3
   buffer of their own (run 39: two, for the leaf that runs round the bank array).
 
 Open:
-- Run 40 signed off this commit's RTL (above), but its setup, +12.24 ps, is under release 1.0's
-  +14.46 ps (routed +12.36 ps against +20.42 ps at global route), and its clock network draws
-  8.90 mW. Its release run and views were not run, its run record is this table row and
-  `runs/runs.csv` only, and its `runs/signoff.csv` was not taken into the repository, so
-  `runs/signoff.csv` is still release 1.1's.
-- Release 1.1 misses three of the targets it aimed at (section Release 1.1): 3,134 hold and ECO
-  delay cells against 2,776, clock network power 8.64 mW against 8.5 mW, and the worst clock
-  cell's drop, 1.57% on VDD against 1.5% (inside the specification's 1.6%). Utilization stays at
-  49.75%. Each has had one signed-off attempt.
-- The bank clock lead of design review DR-11 (60 ps at FF) is met at 4 of 12 banks (27.3 ps at
-  the shortest), and 363 hold cells at the bank inputs make up for the rest.
+- Setup, +12.24 ps, is under release 1.0's +14.46 ps, and routing lost 8 ps against the estimate
+  at global route (+12.36 ps routed, +20.42 ps at global route). The worst path launches from a
+  gated leaf that the clock slew repair split after the gates were balanced (design review R4-15).
+- The targets that release 1.1 aimed at on top of the specification's limits are still missed on
+  this commit's block: 2,968 hold and ECO delay cells against 2,776, clock network power 8.90 mW
+  against 8.5 mW, the worst clock cell's drop, 1.57% on VDD against 1.5% (inside the
+  specification's 1.6%), and utilization 49.90% against 48%. Each has had one signed-off attempt,
+  in release 1.1.
+- The bank clock lead of design review DR-11 (60 ps at FF) is met at 7 of 12 banks (38.9 ps at
+  the shortest), and 65 hold cells at the bank inputs make up for the rest.
+- The virus run's standard-cell power rose from 21.84 mW (release 1.1) to 25.45 mW, with a
+  longer virus run and the new logic; the two shares were not separated.
+- Runs 40 and 41 each ran one `make signoff`, but run 41 continued from run 40's build folder
+  rather than starting empty: its stages up to the finished block are run 40's, by equal keys.
+- The surviving mutant (`frame == 5'd16` in the overhead monitor held at 1) is argued redundant
+  under the confirmed frame count, not proved. With that count, multiframe lock comes a multiframe
+  later than before, and `test=swap_long` takes about 50 s. A far-end stream that slips by exactly
+  one frame while its instance stays locked is not caught by the lock rules.
+- While `core_clk` stays stopped, the next APB access after an APB reset waits without a
+  timeout (interface specification, APB reset). The held address and write data now launch at
+  the request's edge, and the crossing has no check beyond sign-off's crossings.
+- A group that underflows early in a multiframe also counts skew overflows while it waits for the
+  next multiframe start. The aligner's term that stops a group from aligning at the round
+  boundary where an aligned member's fill leaves its range has no test of its own.
+- Sign-off's `rtl` check failed once on this database, in a release run at 3 jobs that began
+  while `make signoff` was still in its own checks: it ran 63 minutes, fell back to a second,
+  optimised reading of the RTL whose names do not pair with the netlist, and reported 1,378
+  registers as differing. Alone at 3 jobs it passed in 215 s, and the release run at 11 jobs
+  passed it. Release runs are therefore started on an idle machine.
 - The capture-mode hold repair at the clock-tree stage (`flow/repair_test_hold.tcl`) does not
   see functional setup. In run 36 it put a 127 ps delay cell on `tx_strobe`'s path (setup
   -18.89 ps before global routing, whose repair recovered it).
