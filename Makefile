@@ -383,6 +383,17 @@ scan-shift-sim-selftest: $(PLACED_ODB)
 	@grep '^chain .*[1-9][0-9]* wrong$$' $(CHECK_OUT)/scan_shift_selftest.log
 	@echo "scan-shift-sim-selftest: pass (the broken chain was rejected)"
 
+# The verdict of an MBIST self-test with the stuck bit in bank 5: the script (1) failed on the
+# status register alone, 0x0020_0002 (done, not passed, bank 5 alone in the failed-bank mask), with
+# the whole march seen at all twelve macros and the 256 wrong reads in bank 5 alone (log 2).
+define mbist_fault_named
+@grep -q '^$(1): FAIL (BENCH FAIL memory BIST result 00200002 ' $(2) \
+  && grep -q '^march: all six March C- elements on 12 of 12 banks$$' $(2) \
+  && grep -q '^wrong reads: bank 5 (256)$$' $(2) \
+  || { cat $(2); echo "$(3): failed for another reason"; exit 1; }
+@echo "$(3): pass (the BIST named bank 5 alone)"
+endef
+
 # memory BIST on the netlist
 # It builds a bench of its own, with a monitor of the march at every bank macro.
 mbist-netlist-sim: $(CHECK_ODB)
@@ -396,11 +407,20 @@ mbist-netlist-sim-selftest: $(CHECK_ODB)
 	@if MACRO_MODEL=tests/cases/fakeregfile_128x64_stuck_bit.v NETLIST_BENCH=$(CHECK_OUT)/netlist_bench_stuck_bit \
 	    scripts/mbist_netlist_sim $(CHECK_ODB) $(CHECK_OUT)/mbist_selftest > $(CHECK_OUT)/mbist_selftest.log 2>&1; then \
 	  cat $(CHECK_OUT)/mbist_selftest.log; echo "mbist-netlist-sim-selftest: the macro fault passed"; exit 1; fi
-	@grep -q '^mbist_netlist_sim: FAIL (BENCH FAIL memory BIST result 00200002 ' $(CHECK_OUT)/mbist_selftest.log \
-	  && grep -q '^march: all six March C- elements on 12 of 12 banks$$' $(CHECK_OUT)/mbist_selftest.log \
-	  && grep -q '^wrong reads: bank 5 (256)$$' $(CHECK_OUT)/mbist_selftest.log \
-	  || { cat $(CHECK_OUT)/mbist_selftest.log; echo "mbist-netlist-sim-selftest: failed for another reason"; exit 1; }
-	@echo "mbist-netlist-sim-selftest: pass (the BIST named bank 5 alone)"
+	$(call mbist_fault_named,mbist_netlist_sim,$(CHECK_OUT)/mbist_selftest.log,mbist-netlist-sim-selftest)
+
+# memory BIST on the RTL, as on the netlist: the bench's BIST run with the march monitor at every
+# bank macro, and the same stuck bit in bank 5's macro for the self-test. CI runs both.
+.PHONY: mbist-rtl-sim mbist-rtl-sim-selftest
+mbist-rtl-sim:
+	scripts/mbist_rtl_sim $(CHECK_OUT)/mbist_rtl
+
+mbist-rtl-sim-selftest:
+	@mkdir -p $(CHECK_OUT)
+	@if MACRO_MODEL=tests/cases/fakeregfile_128x64_stuck_bit.v \
+	    scripts/mbist_rtl_sim $(CHECK_OUT)/mbist_rtl_selftest > $(CHECK_OUT)/mbist_rtl_selftest.log 2>&1; then \
+	  cat $(CHECK_OUT)/mbist_rtl_selftest.log; echo "mbist-rtl-sim-selftest: the macro fault passed"; exit 1; fi
+	$(call mbist_fault_named,mbist_rtl_sim,$(CHECK_OUT)/mbist_rtl_selftest.log,mbist-rtl-sim-selftest)
 
 # IR drop at clock cells, from sign-off's voltage files of the routed database
 check-clock-cell-drop:

@@ -1,7 +1,8 @@
 #!/bin/bash
-# Landing checks: sign-off's function checks, the flow through global placement with its
-# own checks, sign-off's early run on the placed database, and the proof of the one multicycle
-# path. Prints one line per step and a closing count; exits non-zero if any step failed.
+# Landing checks: sign-off's function checks, the memory BIST on the RTL with the march seen at
+# every bank macro, the flow through global placement with its own checks, sign-off's early run on
+# the placed database, and the proof of the one multicycle path. Prints one line per step and a
+# closing count; exits non-zero if any step failed.
 set -u
 cd "$(dirname "$0")/.."
 
@@ -34,9 +35,11 @@ for tool in signoff openroad yosys verilator sby; do
   fi
 done
 
-# function checks and the flow run side by side
+# function checks, the memory BIST on the RTL with its self-test, and the flow run side by side
 signoff run "$CONFIG" --only "$SIGNOFF_CHECKS" -j "$SIGNOFF_CORES" --out build/signoff_ci > "$LOGS/function.log" 2>&1 &
 function_pid=$!
+JOBS=2 make --no-print-directory mbist-rtl-sim mbist-rtl-sim-selftest CHECK_OUT=build/ci_checks > "$LOGS/mbist.log" 2>&1 &
+mbist_pid=$!
 make --no-print-directory flow-ci WORK_HOME="$FLOW_WORK" NUM_CORES="$FLOW_CORES" > "$LOGS/flow.log" 2>&1
 flow_status=$?
 report flow $flow_status
@@ -51,6 +54,9 @@ fi
 
 make --no-print-directory formal formal-selftest CHECK_OUT=build/ci_checks > "$LOGS/formal.log" 2>&1
 report formal $?
+
+wait $mbist_pid
+report mbist $?
 
 wait $function_pid
 report function $?

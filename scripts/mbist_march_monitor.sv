@@ -1,4 +1,4 @@
-// March elements seen at the pins of each bank macro, for the netlist MBIST run
+// March elements seen at the pins of each bank macro, for the MBIST runs on the RTL and the netlist
 module mbist_march_monitor (
   input wire        wclk,
   input wire        wen_in,

@@ -1,6 +1,6 @@
-// Bank macro model that stores bit 17 of an all-ones word as 0 in bank 5 alone, for the netlist
-// MBIST self-test. Payload blocks are never all ones, so traffic passes and only the march test
-// sees the fault.
+// Bank macro model that stores bit 17 of an all-ones word as 0 in bank 5 alone, for the MBIST
+// self-tests on the RTL and on the netlist. Payload blocks are never all ones, so traffic passes and
+// only the march test sees the fault.
 module fakeregfile_128x64 (
   input  wire        wclk,
   input  wire        wen_in,
@@ -16,7 +16,7 @@ module fakeregfile_128x64 (
   reg [63:0] memory [0:127];
   reg faulty;
 
-  // The netlist keeps the generate name of each bank in its macro's instance name.
+  // The RTL's hierarchy and the netlist's instance names both hold the generate name of each bank.
   initial begin : find_bank
     string path;
     path = $sformatf("%m");

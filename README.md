@@ -170,7 +170,9 @@ The test command, which CI runs on every landing:
 
     make ci
 
-It runs `signoff run signoff/flexe_slice.toml --only lock,design,bench,coverage,mutants`, the flow through
+It runs `signoff run signoff/flexe_slice.toml --only lock,design,bench,coverage,mutants`, the
+memory BIST run of the testbench on the RTL with the march seen at every bank macro and its
+self-test (`make mbist-rtl-sim mbist-rtl-sim-selftest`), the flow through
 global placement with its own checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies, and the floorplan and scan targets, with a self-test that the
 floorplan check rejects a turned macro), `signoff run --early` on the placed database, and the
@@ -201,6 +203,7 @@ which is never committed.
 | the APB address stays for the two cycles the functional constraints give the table read (SymbiYosys, k-induction) | `make formal` | RTL |
 | scan shift through all 16 chains | `make scan-shift-sim` | final netlist |
 | memory BIST, every March C- element seen at all twelve bank macros | `make mbist-netlist-sim` | final netlist |
+| the same on the RTL, in CI | `make mbist-rtl-sim` | RTL |
 | IR drop at every clock buffer and clock gate, at most 1.6% at virus power | `make check-clock-cell-drop` | sign-off's voltage files |
 | IR drop at the nodes of each grid layer (a report, no limit) | `make ir-layers` | sign-off's copy of the database and its instance power |
 
