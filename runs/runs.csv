@@ -87,3 +87,6 @@ run,stage,wns_ps,tns_ps,hold_wns_ps,overflow,drc,area_um2,commit,note
 41,eco,12.24,,6.00,,0,,f153155,"make signoff of f153155 in run 40's clone and build folder at 12 threads: only the ECO key changed (its test-mode hold message is FLW-0715); ECO as run 40's, database byte for byte equal"
 41,sign-off,12.24,,6.00,,0,,f153155,"SIGNOFF PASS (27 passed); every own check passed; recorded into runs/signoff.csv; clock census 1893 clock cells and 2968 hold cells (equal to the stages' logged counts); clock power 8.90 mW; IR drop 1.73%; clock cells 1.57% VDD 1.42% VSS"
 41,release,12.24,,6.00,,0,,592bcc5,"signoff run --release on run 41's ECO database in a checkout beside the locked limits: at -j 3 (begun while make signoff ran its own checks) FAIL in rtl only (fell back to the optimised RTL reading; rtl alone then passed in 215 s); at -j 11 SIGNOFF PASS (29 passed), lock and record (19 of 19) passed"
+42,eco,12.24,,6.00,0,0,,c7ccb3e,"make eco of c7ccb3e from a fresh clone and an empty build folder at 12 threads: clock tree +21.68/+5.52 ps, global route +20.42/+6.02 ps with no overflow, route 20617 to 0 markers in 7 iterations, routed +12.36 ps; ECO lines as run 40's; database MD5 differs from run 41's"
+42,sign-off,12.24,,6.00,,0,,5f72a49,"make signoff in the same clone with every stage key unchanged: SIGNOFF PASS (28 passed, record 19 of 19); the new test=mbist passed at RTL and gate level; every own check passed; figures as run 41's"
+42,release,12.24,,6.00,,0,,5f72a49,"signoff run --release on run 42's ECO database in a checkout beside the locked limits, at -j 11 on an otherwise idle machine: SIGNOFF PASS (29 passed), lock and record (19 of 19) passed, 29 min"

@@ -10,34 +10,36 @@ register port, full scan and a memory BIST. The chip carries eight of these slic
 
 ![flexe_slice layout](runs/flexe_slice_layout.png)
 
-The picture is the signed-off block of this commit, run 41 (141.5 x 184.0 um, the ECO's
-database), cells coloured by unit: ingress lanes blue, overhead monitors orange, bank registers and
-flags green, aligner purple, connection tables yellow, read sequencer pink, crossbar and egress
-registers red, registers and APB teal, and cells whose names synthesis flattened grey. The twelve
-macros (dark) stand in three columns of four. It is drawn by `scripts/placement_image.py`.
+The picture is the signed-off block of this commit, runs 41 and 42 (the drawing of either ECO
+database is the same file; 141.5 x 184.0 um, the ECO's database), cells coloured by unit: ingress
+lanes blue, overhead monitors orange, bank registers and flags green, aligner purple, connection
+tables yellow, read sequencer pink, crossbar and egress registers red, registers and APB teal, and
+cells whose names synthesis flattened grey. The twelve macros (dark) stand in three columns of four.
+It is drawn by `scripts/placement_image.py`.
 
-**This commit's block is signed off (run 41).** Its RTL carries four mends made after release 1.1
-(section Since release 1.1). Run 40 ran `make signoff SIGNOFF_FLAGS=--record` of commit 2a61afc
-from a fresh clone with an empty build folder at 12 threads: synthesis, floorplan, placement, the
-clock tree, routing, the ECO and the whole sign-off run. Run 41 ran `make signoff
-SIGNOFF_FLAGS=--record` of commit f153155 in the same clone and build folder. The two commits
-differ in one ECO message number and in documents, so make ran only the ECO and sign-off again,
-and the ECO's database came out byte for byte equal to run 40's. No file that a stage key reads
-changed between f153155 and this commit, so `make signoff SIGNOFF_FLAGS=--record` on a checkout
-of this commit with an empty build folder rebuilds the same block. Run 41 ended
+**This commit's block is signed off (run 42).** Its RTL carries four mends made after release 1.1
+(section Since release 1.1). Run 42 built commit c7ccb3e from a fresh clone with an empty build
+folder at 12 threads (`make eco`: synthesis, floorplan, placement, the clock tree, routing and the
+ECO) and then ran `make signoff` at commit 5f72a49 in the same clone. That commit adds the memory
+BIST tests (`runs/42_mbist_run_length.rst`) and changes no file that a stage key reads, so make
+ran only sign-off and the own checks; no such file changed between 5f72a49 and this commit
+either. Run 42 ended
 
-    SIGNOFF PASS flexe_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS flexe_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-and every own check passed on the same database. The release run on that database, at 11 jobs,
-compared the locked limits and every recorded figure and ended `SIGNOFF PASS` with 29 passed
-(`runs/41_rtl_mends_signoff.rst`, which also records a first try at 3 jobs that failed sign-off's
-`rtl` check under load). One item of the specification is not met and stands in
-`signoff/pending` as the project's own row: the skew tolerance (design review DR-6). The table
-gives each target with the run behind its figure.
+and every own check passed on the same database. The figures of the table below that sign-off and
+the own checks measure came out the same in run 42 as in run 41, which signed off the same stage
+keys (runs 40 and 41, `runs/41_rtl_mends_signoff.rst`), and sign-off's `record` check found all 19
+recorded figures within tolerance; figures that only the flow's stage logs or `make clock-report`
+give are cited from runs 40 and 41. The release run on run 42's database (`signoff run --release` at
+11 jobs on an otherwise idle machine, in a checkout of commit 5f72a49 beside the locked limits)
+compared the locked limits and every recorded figure and ended `SIGNOFF PASS` with 29 passed. One
+item of the specification is not met and stands in `signoff/pending` as the project's own row: the
+skew tolerance (design review DR-6). The table gives each target with the run behind its figure.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (29 in the release run) | run 41, commit f153155 |
+| sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (29 in the release run) | run 42, commit 5f72a49 |
 | core clock, setup | 0.889 ns at SS, 0.63 V, 100 C | +12.24 ps in sign-off (func, SS, the group aligner's read pointer to bank 6's read address register); +12.36 ps on the routed wires before the ECO; +20.42 ps at global route | runs 40 and 41 |
 | hold | met at FF, func and shift | +6.00 ps in sign-off (func, shift and capture, FF, a scan link into the crossbar); output hold +32.4 ps (`apb_pslverr`, shift and capture, FF) | run 41 |
 | bank clock lead (DR-11) | at least 60 ps at FF | 38.9 to 76.7 ps FF at the clock-tree stage, under 60 ps at 5 of 12 banks; 65 hold cells at bank inputs, and sign-off's hold at the macro pins is met | run 40 |
@@ -56,9 +58,9 @@ gives each target with the run behind its figure.
 | power at virus activity | | 141.55 mW at TT, 116.09 mW of it in the macros, 25.45 mW in standard cells, 8.90 mW in the clock network (estimates) | run 41 sign-off |
 | static IR drop at 1.25 x virus | 3% per rail, 2% at clock cells (2.4% and 1.6% at virus power) | 1.73% VDD and 1.72% VSS at virus power (2.16% and 2.15% at 1.25 x), clock cells 1.57% VDD and 1.42% VSS (1.96% and 1.78%), estimates; before the grid work: 3.31% VDD, 3.17% VSS, clock cells 2.89% | run 41 sign-off and scripts/check_clock_cell_drop; before: run 21 |
 | flat timing across levels | | not applicable: the block is one flat level, so there is no hierarchy to time flat | |
-| RTL coverage | 90% of lines and branches | 99.3% and 99.6% | run 41 sign-off |
-| mutants caught | 26 of 30, 14 of 20 in control | 96.7% over all modules (29 of 30) by the main bench, 100% in control | run 41 sign-off |
-| memory BIST on the final netlist | | passes on 12 of 12 banks | run 41, scripts/mbist_netlist_sim |
+| RTL coverage | 90% of lines and branches | 99.3% and 99.6% | run 42 sign-off |
+| mutants caught | 26 of 30, 14 of 20 in control | 96.7% over all modules (29 of 30) with the extra bench `test=swap_long`, 93.3% (28 of 30) by the main bench alone, which is what binds at a release; 100% in control | run 42 sign-off |
+| memory BIST on the final netlist | | passes on 12 of 12 banks | runs 41 and 42, scripts/mbist_netlist_sim |
 | scan | full scan | 16 chains (15 of 722 flops, 1 of 721) shifted through on the final netlist | run 41, scripts/scan_shift_sim |
 
 IR drop at virus power, before the grid work (run 19's database, left) and on this commit's
@@ -250,13 +252,15 @@ die and core area, so it stays when synthesis settings change the cell area.
 
 Closed: the specification, the RTL of every unit, the testbench (twelve runs and the extra run
 `test=swap_long`, all passing on this commit's RTL, with 99.3% line and 99.6% branch coverage, 29
-of 30 mutants caught and 20 of 20 in control logic; the survivor is a frame compare in the overhead
-monitor that the confirmed count makes redundant), the constraints of the three modes with the one
-two-cycle path proved (`make formal`), and the implementation: run 41 signed this commit's ECO
-database off (`SIGNOFF PASS`), and the own checks pass on it: scan shift through all 16 chains,
+of 30 mutants caught (28 by the main bench alone) and 20 of 20 in control logic; the survivor is a
+frame compare in the overhead monitor that the confirmed count makes redundant), the constraints of
+the three modes with the one two-cycle path proved (`make formal`), and the implementation: run 42
+signed this commit's ECO database off (`SIGNOFF PASS`), as run 41 did the same stage keys, and the
+own checks pass on it: scan shift through all 16 chains,
 the memory BIST with every march element on all twelve banks, the drop at every clock buffer and
 clock gate, SLVT share, the power ratio, utilization, the four-state simulation and the proof.
-`make views` built the hand-off views of that database and read each back (`runs/views.rst`).
+`make views` built the hand-off views of run 41's database and read each back (`runs/views.rst`);
+they were not built again from run 42's.
 
 Changed since run 14's sign-off run, each for one of its misses (run 19 carries them all):
 - The testbench drives the APB pins 100 ps after the clock edge. Driven at the edge, Verilator ran
@@ -348,12 +352,21 @@ Open:
   the shortest), and 65 hold cells at the bank inputs make up for the rest.
 - The virus run's standard-cell power rose from 21.84 mW (release 1.1) to 25.45 mW, with a
   longer virus run and the new logic; the two shares were not separated.
-- Runs 40 and 41 each ran one `make signoff`, but run 41 continued from run 40's build folder
-  rather than starting empty: its stages up to the finished block are run 40's, by equal keys.
+- Run 42's ECO database is not byte for byte equal to run 41's (`6_final.odb` MD5 65bacc6e...
+  against d1129484...), although run 41's was to run 40's. The clone folder differed (run 42's
+  path is not run 40's); the detailed route's marker counts, the ECO's lines and every figure
+  compared agree, and where the bytes differ was not looked into.
 - The surviving mutant (`frame == 5'd16` in the overhead monitor held at 1) is argued redundant
   under the confirmed frame count, not proved. With that count, multiframe lock comes a multiframe
   later than before, and `test=swap_long` takes about 50 s. A far-end stream that slips by exactly
   one frame while its instance stays locked is not caught by the lock rules.
+- The testbench's check of the memory BIST's length is a lower bound: 640 cycles, the five read
+  elements of March C- on one read port. A BIST that left out one read-and-write element (about
+  1,030 cycles) would pass it, and at the pins would show only on a faulty macro. The march
+  monitor finds it at the macros, but in `make mbist-rtl-sim` (CI) and `make mbist-netlist-sim`
+  only: it binds into the macro models, which sign-off's bench may not reach, so sign-off's bench
+  and mutants checks do not have it. The failed-bank mask and a failed BIST are likewise seen
+  only in the two self-tests with the stuck-bit macro model.
 - While `core_clk` stays stopped, the next APB access after an APB reset waits without a
   timeout (interface specification, APB reset). The held address and write data now launch at
   the request's edge, and the crossing has no check beyond sign-off's crossings.
