@@ -252,13 +252,14 @@ die and core area, so it stays when synthesis settings change the cell area.
 
 Closed: the specification, the RTL of every unit, the testbench (twelve runs and the extra run
 `test=swap_long`, all passing on this commit's RTL, with 99.3% line and 99.6% branch coverage, 29
-of 30 mutants caught (28 by the main bench alone) and 20 of 20 in control logic; the survivor is a
-frame compare in the overhead monitor that the confirmed count makes redundant), the constraints of
-the three modes with the one two-cycle path proved (`make formal`), and the implementation: run 42
-signed this commit's ECO database off (`SIGNOFF PASS`), as run 41 did the same stage keys, and the
-own checks pass on it: scan shift through all 16 chains,
-the memory BIST with every march element on all twelve banks, the drop at every clock buffer and
-clock gate, SLVT share, the power ratio, utilization, the four-state simulation and the proof.
+of 30 mutants caught and 20 of 20 in control logic; the survivor is a frame compare in the
+overhead monitor that the confirmed count makes redundant, and the main bench alone also misses a
+group aligner age bit that `test=swap_long` catches, 28 of 30), the constraints of the three modes
+with the one two-cycle path proved (`make formal`), and the implementation: run 42 signed this
+commit's ECO database off (`SIGNOFF PASS`), as run 41 did the same stage keys, and the own checks
+pass on it: scan shift through all 16 chains, the memory BIST with every march element on all
+twelve banks, the drop at every clock buffer and clock gate, SLVT share, the power ratio,
+utilization, the four-state simulation and the proof.
 `make views` built the hand-off views of run 41's database and read each back (`runs/views.rst`);
 they were not built again from run 42's.
 
